@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that shows the fix. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Flat bits of single 8x8s miss a step between them. In a 32x32 of vertical bars (200, 800, 200 in 8-column bands) every 8x8 is flat, so both ternary splits that isolate the bar were skipped. A step between 4x4 quadrants was missed too, since each lane saw one quadrant.
+     - high
+     - Flatness is judged on every aligned square from its own sums, sum of squares and gradients. The lanes take the differences across a quadrant's inner edges. A state takes the flatness of the smallest aligned square that contains it.
+     - ``test=flat``: the bar CTU and a quadrant-step 8x8 with early termination on match the bench's model
+   * - R2
+     - Depth limits could leave a state without an option. With BT limited to sides of 32 or more, a 16x16 without the quad flag had no allowed split and its canonical children were never walked, so it had no leaf option either.
+     - high
+     - Limits give the smallest side that each split kind may divide, which is monotone. Canonical children are walked whatever the limits, so a state without an allowed split always has its leaf option.
+     - ``test=registers`` over three limit sets; RTL assertion that every evaluated state has an option
+   * - R3
+     - With early termination on, a shared state's record depended on the parent that reached it first: (0, 0, 32, 64) under a flat 64x64 got two options, reached from a non-flat 128x64 it got three.
+     - medium
+     - Pruning depends on the state alone. A flat state evaluates its leaf and its canonical split, whichever parent reaches it.
+     - ``model/test_walk_order.py`` (two walk orders, identical records); ``test=flat`` with half-flat CTUs
+   * - R4
+     - A header that carried the code count forced a second pass over up to 511 codes, since the count is known only at the end of the pre-order read.
+     - medium
+     - The header holds the CTU number and the root cost. The final beat is filled with the end code 7 and marked by ``tree_last``.
+     - ``test=format``: the longest reachable tree and a one-code tree
+   * - R5
+     - The walk budget left out the depth-first generator: 1,898 states need 3,284 to 3,796 stack operations at one a cycle, so with emission the walker set the rate near 4,300 cycles per CTU at two lanes.
+     - high
+     - The generator pops and pushes in one cycle, reads all children's visited bits at once, hands 8x8 leaves over without a push, and runs ahead through a FIFO. Emission reads a split node's children together. Walk and emission must fit 2,700 cycles.
+     - ``model/cycle_model.py`` figure in the specification; ``test=workload`` prints ``FIGURE ctu_cycles``
+   * - R6
+     - Single-port banks with only one option's children kept apart gave 627 states that needed two bank cycles and about 800 of 1,386 parents written more than six cycles after their last child.
+     - medium
+     - All children of a state with up to eight children lie in different banks, at most two per bank above that. Writes drain from a forwarding buffer into idle bank cycles, and a parent whose last child was just written issues first. Contention is defined exactly in the specification.
+     - ``model/check_bank_map.py`` (seen to fail on a bad map); RTL assertion on the parent bound in every bench run
+   * - R7
+     - Three lanes could not reach their rate. A candidate is four 4x4 units, so with one candidate beat held at a time three lanes still needed two cycles a candidate.
+     - medium
+     - A unit feeder hands ``LANES`` units a cycle from up to two candidate beats and two originals, and ``candidate_select`` closes sums that span cycles, for ``LANES`` from 1 to 3.
+     - ``test=workload`` at the chosen ``LANES``; the locked throughput goal
+   * - R8
+     - A register write could land in the middle of a CTU: thresholds changed between 8x8s, lambda between a child's decision and its parent's rebuild, and a raised TT limit made the evaluator read a record that this CTU never wrote.
+     - high
+     - Every register that shapes a result is copied into a per-CTU configuration slot when original 0 is taken, and all units read only the slot. The visited map is cleared per CTU, and an RTL assertion forbids reading an unwritten record.
+     - ``test=registers``: writes during a CTU apply from the next CTU whose original 0 follows the acknowledge
+   * - R9
+     - A reset of the ``clk`` domain alone in mid-traffic paired originals with the wrong candidates for good, since nothing marked a CTU start.
+     - high
+     - Both streams mark the CTU start (``orig_first``, ``pred_first``). After a reset the block discards beats until it sees them, and a cut tree is followed by a header.
+     - ``test=reset_clk``
+   * - R10
+     - Synchronous-reset registers alone could not stop a handshake in time: with ``rst_n`` falling just before an edge, ``orig_ready`` and ``tree_valid`` were still 1 and a transfer completed into logic being cleared. From a random start, a stale acknowledge could complete a request that the ``clk`` domain never served.
+     - high
+     - The reset synchronizer's register gates every valid, ready and acknowledge output of its domain. The register side of the port raises a request only when the returned acknowledge is low. Minimum reset lengths are given in cycles of a running clock.
+     - ``test=reset_phase``, ``test=reset_both``; four-state netlist simulation
+   * - R11
+     - After a ``clk`` reset that came between ``orig_first`` of CTU n+1 and ``pred_first`` of n+1, the block discarded originals until ``orig_first`` of n+2 but took ``pred_first`` of n+1, so every later CTU paired the wrong candidates.
+     - high
+     - Both streams carry the CTU's 8-bit tag (``orig_ctu``, ``pred_ctu``). After a reset, candidates wait until the first original's tag is known and are discarded until ``pred_first`` arrives with that tag.
+     - ``test=reset_clk``, case with the original stream already in CTU n+1
+   * - R12
+     - A reset gate driven straight from the asynchronous reset could drop ``orig_ready`` or ``tree_valid`` just before a clock edge, inside the neighbours' setup window, and corrupt their state although they were not reset. Static timing did not see it, since a maximum delay bounds the path but not its arrival against the clock.
+     - high
+     - The reset synchronizer is clocked in both directions, so the port gates, the memory enables and the synchronous resets come from a register and are timed as normal paths. The added latency is part of the minimum reset length.
+     - Static timing of the gate paths in ``func``; ``test=reset_phase``

@@ -1,0 +1,314 @@
+Arno-SDA specification
+======================
+
+Arno-SDA picks the quad, binary and ternary splits of each 128x128 coding tree unit (CTU) for one core of an MPEG-5 EVC encoder. It sits between motion estimation and final mode decision. For every 8x8 block it takes the original samples and one to eight motion candidates, keeps the cheapest candidate by its Hadamard cost, and reduces the block to one statistics word. Once a CTU is complete it walks the CTU's split tree depth first, finds the cheapest split of every reachable rectangle, and sends the chosen tree to mode decision. The ports, registers, stream formats and resets are given in the interface document; this document gives the function and the implementation plan.
+
+The block is one hardened level, ``arno_sda``, implemented flat in ASAP7 at 1.06 GHz.
+
+Data flow
+---------
+
+Originals arrive in z-scan order, 256 to a CTU. Each original is followed on the other stream by one to eight candidates. A unit feeder in ``sample_input`` cuts originals and candidates into 4x4 units and hands ``LANES`` units a cycle to the lanes, in arrival order, from up to two candidate beats and two originals. The SATD lanes take the Hadamard cost of each candidate's residual, ``candidate_select`` adds the four 4x4 costs of a candidate and keeps the cheapest candidate of each 8x8, and the statistics lanes take sums and gradients of the original. ``stats_pack`` assembles the 128-bit statistics word of each 8x8, writes it to the statistics memory of its CTU, and keeps the running totals of the aligned squares for the flat map.
+
+Two CTUs are in flight. While the producer fills one statistics memory with CTU n+1, the tree walker reads the other for CTU n, walks its split tree, and ``tree_output`` then sends the tree. The eight cost banks hold one CTU, so a CTU's walk and its emission run one after the other, and the next walk starts when the emission has read the banks.
+
+Rates
+^^^^^
+
+A candidate is four 4x4 units, so an eight-candidate CTU holds 256 x 8 x 4 = 8,192 units. At ``LANES`` units a cycle the producer needs 8,192 / ``LANES`` cycles per CTU: 8,192 at one lane, 4,096 at two and 2,731 at three. The walk and the emission together must fit 2,700 cycles for a full eight-candidate CTU with early termination off, so the walker never sets the rate at any ``LANES`` from 1 to 3. The throughput target is at most 8,400 / ``LANES`` cycles per eight-candidate CTU in the sustained run, which leaves about 2.5% for stream gaps and CTU changes.
+
+SATD
+----
+
+For candidate p of an original o, the residual of 4x4 quadrant u (u = 0 to 3 in z order: top-left, top-right, bottom-left, bottom-right) is the 4x4 matrix R with R(r, c) = o(r, c) - p(r, c), 11-bit signed. Its transform is T = H R H with
+
+::
+
+    H = | 1  1  1  1 |
+        | 1 -1  1 -1 |
+        | 1  1 -1 -1 |
+        | 1 -1 -1  1 |
+
+The 4x4 cost is ``satd4 = (sum of |T(i, j)| + 1) >> 1``, at most 32,736. The candidate's cost is the sum of its four quadrants' costs, ``satd8``, at most 130,944 (17 bits). The chosen candidate of an 8x8 is the one with the lowest ``satd8``; of equal costs the lower candidate number wins.
+
+Statistics
+----------
+
+For the original 8x8 samples s(r, c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - bound
+   * - S
+     - sum of s(r, c) over the 64 samples
+     - 65,472 (16 bits)
+   * - Q
+     - sum of s(r, c)^2
+     - 66,977,856 (26 bits)
+   * - GH
+     - sum of abs(s(r, c+1) - s(r, c)) for r = 0 to 7, c = 0 to 6
+     - 57,288 (16 bits)
+   * - GV
+     - sum of abs(s(r+1, c) - s(r, c)) for r = 0 to 6, c = 0 to 7
+     - 57,288 (16 bits)
+
+Each statistics lane handles one 4x4 quadrant a cycle and also takes the differences across the quadrant's edges toward the 8x8's other quadrants (the right edge for a left quadrant, the lower edge for an upper quadrant), so the sums of the four quadrants give GH and GV of the whole 8x8.
+
+Statistics word
+^^^^^^^^^^^^^^^
+
+The word of the 8x8 at z-scan position i is written to address i of its CTU's statistics memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - ``satd8`` of the chosen candidate
+   * - 22:20
+     - chosen candidate number
+   * - 38:23
+     - S
+   * - 64:39
+     - Q
+   * - 80:65
+     - GH
+   * - 96:81
+     - GV
+   * - 97
+     - own flat bit of the 8x8 (see "Flatness")
+   * - 127:98
+     - 0
+
+Flatness
+--------
+
+Flatness is judged on the 341 aligned squares of the CTU: 256 of side 8, 64 of side 16, 16 of side 32, 4 of side 64 and the CTU itself. For an aligned square A of side N with n = N^2 = 2^k samples (k = 6, 8, 10, 12, 14), S_A and Q_A are the sums of S and Q over the 8x8s inside it, and G_A is the sum of GH + GV over them. Differences across the edges between 8x8s are not part of G_A. The square's variance term is
+
+::
+
+    V_A = n * Q_A - S_A^2
+
+which is n^2 times the samples' variance, at most 49 bits. A square is own-flat when both
+
+::
+
+    (V_A >> 2k) <= VAR_THRESHOLD_N      and      (G_A >> k) <= GRAD_THRESHOLD_N
+
+hold, with the thresholds of the CTU's configuration slot for side N. Setting one threshold to its largest value leaves the decision to the other. A square is flat when it or any aligned square that contains it is own-flat. Because a square of side 16 or more is judged from its own totals, a step between two 8x8s that are each flat (a 32x32 of vertical bars, say) makes the larger square not flat.
+
+``stats_pack`` keeps the 341 own-flat bits of each CTU in a flat map next to its statistics memory. A walker state is flat when the smallest aligned square that contains its rectangle is flat. That square is the aligned square of the smallest side N for which x / N = (x + w - 1) / N and y / N = (y + h - 1) / N (integer division). The state's samples are a subset of that square's, so its own variance is covered by the square's.
+
+Walker states
+-------------
+
+A state is a rectangle (x, y, w, h) of the CTU, in samples, together with the flag q that says whether a quad split is still allowed. The root is (0, 0, 128, 128) with q = 1. The options of a state and their children are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - code
+     - exists when
+     - children
+   * - 1 QT
+     - q = 1, w = h, w >= 16
+     - (x, y), (x + w/2, y), (x, y + h/2), (x + w/2, y + h/2), each w/2 by h/2 with q = 1
+   * - 2 BT_H
+     - h >= 16
+     - (x, y, w, h/2), (x, y + h/2, w, h/2)
+   * - 3 BT_V
+     - w >= 16
+     - (x, y, w/2, h), (x + w/2, y, w/2, h)
+   * - 4 TT_H
+     - h >= 32
+     - (x, y, w, h/4), (x, y + h/4, w, h/2), (x, y + 3h/4, w, h/4)
+   * - 5 TT_V
+     - w >= 32
+     - (x, y, w/4, h), (x + w/4, y, w/2, h), (x + 3w/4, y, w/4, h)
+
+Children of BT and TT splits have q = 0. An option exists only when all its children have both sides at least 8 and a long side at most four times the short side. From the root this gives exactly 1,898 reachable states in 23 shapes (w, h, q). The 8x8 states count twice, once with each value of q, because a state's identity includes q; no 8x8 has an option. A state has at most 14 distinct children, the union of its options' children.
+
+The canonical split of a state larger than 8x8 is QT when q = 1, and otherwise the binary split across its longer side: BT_H when h > w, BT_V when w >= h. It always exists.
+
+An option is allowed by the depth limits of the CTU's slot when it exists and the side it divides is at least the limit of its kind: w >= ``QT_MIN`` for QT, h >= ``BT_MIN`` for BT_H, w >= ``BT_MIN`` for BT_V, h >= ``TT_MIN`` for TT_H, w >= ``TT_MIN`` for TT_V. Children are smaller than their parent, so a state whose canonical split is not allowed has only descendants whose canonical splits are not allowed either.
+
+Cost model
+----------
+
+Every reachable state that the walk visits gets a 32-bit record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - value: the leaf distortion D when the best split is none, otherwise the best split's cost
+   * - 26:24
+     - best split code, 0 to 5
+   * - 29:27
+     - candidate number (leaf records only, else 0)
+   * - 30
+     - uniform (leaf records only, else 0)
+   * - 31
+     - penalty (leaf records only, else 0)
+
+All arithmetic is on unsigned integers. ``sat(v)`` is min(v, 2^24 - 1), applied to the exact result of the expression it encloses. ``LR[o]`` is ``LAMBDA`` times the rate of option o (leaf, QT, BT_H, BT_V, TT_H, TT_V) from the slot; it is at most 16,711,425 and needs no saturation. ``P`` is the slot's penalty shift.
+
+The cost of a state as a child, from its record r:
+
+::
+
+    cost(r) = sat(r.value + (r.penalty ? r.value >> P : 0) + LR[leaf])    when r.code = 0
+    cost(r) = r.value                                                     otherwise
+
+A state is evaluated as follows.
+
+1. An 8x8 state is a leaf: value = ``satd8`` of its statistics word, candidate = the word's candidate number, uniform = 1, penalty = 0.
+2. For a larger state, its canonical children are always walked, whatever the depth limits and the early termination. The leaf option exists only when every canonical child's record has code 0. Its distortion is D = sat(sum of the canonical children's values). It is uniform when every canonical child is uniform and all have the same candidate number, and its candidate number is that of the first canonical child. Its penalty bit is (not uniform) and (not flat). Its cost is ``sat(D + (penalty ? D >> P : 0) + LR[leaf])``.
+3. Each evaluated split o costs ``sat(sum of cost(child) + LR[o])`` over its children's records.
+4. The evaluated options are the leaf option, if it exists, and every split that the depth limits allow. With ``EARLY_TERM`` = 1, a flat state evaluates only its leaf option and its canonical split, if allowed.
+5. The option with the lowest cost wins. Of equal costs the lower code wins, so the leaf wins a tie.
+6. A leaf winner gives value D, code 0 and the candidate, uniform and penalty bits of step 2. A split winner gives value = its cost, code o and zeros in bits 31:27.
+
+A state whose canonical split is not allowed has, by the monotony of the limits, only leaf descendants, so its leaf option always exists and every state has at least one option. The RTL asserts this. The states visited are the root and the children of every evaluated split, plus the canonical children of every visited state. A state's record depends only on the state, the CTU's statistics, its flat map and its slot, never on the parent that reached it, so a record is written once and serves every parent. Early termination depends only on the state's own flatness, and every square inside a flat square is flat, so below a flat area only canonical splits are walked.
+
+The root's cost, cost(root record), goes into the tree's header. The tree lists the root's code and, for each node with a split, the codes of its children's records in pre-order, as the interface document gives.
+
+Tree walker and cost loop
+-------------------------
+
+The walker emits states in post-order, children before parents. Its state generator keeps the depth-first stack and a visited map. In one cycle it pops a finished state and pushes the next unvisited child, reading the visited bits of all of a state's children at once, and it hands an 8x8 leaf to the evaluator without a push. It runs ahead of the evaluator through a short FIFO, so it supplies one state a cycle.
+
+The evaluator accepts one state a cycle. Its stages are issue with the pending-write compare, bank read, option sums, minimum select and write. A child whose record is still in the pipeline is forwarded from the minimum-select stage into its parent's sum stage. The compare of up to 14 child locations against the states in flight and the write buffer resolves within the issue cycle. An issue window of eight states lets an independent state fill the cycles in which a parent waits, and a parent whose last child has just been written goes first.
+
+The state's bank and address come from the bank map in ``bank_map_pkg``. All children of a state with up to eight children lie in different banks, and no bank holds more than two children of any state. ``model/check_bank_map.py`` checks this over all 1,898 states, reading the map from the RTL package. Writes go through a small buffer that drains into idle bank cycles and forwards to reads.
+
+A parent's record is written at most six cycles after its last child's record, without contention. For a parent P whose last child's record is written at cycle t_c, contention is counted as the number of cycles from t_c + 1 until P issues in which P was ready to issue and another state issued, plus the cycles in which P's reads waited for a bank. An RTL assertion holds that P's record is written no later than t_c + 6 + contention. The visited map is cleared when a CTU's walk starts, and an RTL assertion holds that no record is read before this CTU's walk has written it.
+
+Emission reads the chosen tree in pre-order, up to 511 split codes, before the next CTU's walk starts. The children of a split node are read together from their different banks, so emission takes about one cycle per split node.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size
+     - use
+   * - ``u_stats_memory`` (2)
+     - ``fakeram_256x128``
+     - 16.72 x 84 um
+     - one word per 8x8, one memory per CTU in flight
+   * - ``u_cost_bank`` (8)
+     - ``fakeram7_256x32``
+     - 8.36 x 42 um
+     - one record per walker state
+
+Both macros are single-port, read one cycle after the address with the old contents during a write, and have only a typical timing view, which takes a 10% derate. Their behavioural models in ``rtl/`` replace the kit's, whose write ORs new data into the old word.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 4 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with 5% on-chip variation on cells and nets. Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF. The register file is in the ``clk`` domain, and the register port carries only the handshake across the two clocks, through two-flop synchronizers with the request's fields held stable.
+
+Each domain's reset passes through a two-flop reset synchronizer that is clocked in both directions, so the port gates and the synchronous resets are driven from a register and all their paths are timed normally. Every valid, ready and acknowledge output is 0 while its domain's synchronized reset is asserted. The interface document gives each reset's effect and minimum length.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Every register except the reset synchronizers is scanned, in 16 chains balanced within 10% and stitched by location, with a lockup latch where a chain changes clock. Clock gates are ICG cells whose test enable is ``scan_en``. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset or none.
+
+Floorplan
+---------
+
+The outline is an L: the box W x H with W = 1.5 H, less its northeast corner of 0.4 W by 0.5 H, where the reference buffer of motion estimation sits. The L holds 0.8 W H = 1.2 H^2. At 54% utilization of the L by standard cells and macros,
+
+::
+
+    H = sqrt((A_cells + A_macros) / (0.54 x 1.2)),    W = 1.5 H
+
+The macros take 2 x 16.72 x 84 + 8 x 8.36 x 42 = 5,618 um^2. With the first estimate of 8,000 um^2 of cells after scan insertion this gives H = 145 um and W = 217 um. The outline is fixed at RTL freeze from the synthesized cell area after scan insertion.
+
+The data flow runs from the inside corner of the L to its west edge.
+
+- The inside corner holds the input registers and the SATD lanes, between the two pin edges. The statistics lanes and ``stats_pack`` lie in the south arm under the original pins.
+- The two statistics memories stand side by side in the middle of the west arm, since at 84 um they do not fit the south arm's height of 0.5 H. Their pins face west.
+- The walker and the evaluator sit in the west arm between two rows of four cost banks, one row along the north edge and one along the south edge, each bank mirrored so that its pins face the channel toward the evaluator. No bank is more than about 60 um from the evaluator.
+- ``tree_output`` lies at the west edge. The register port, the register file, the clock and reset pins and the scan pins are on the south edge, east of the south bank row.
+
+Originals enter on the notch's horizontal inner edge (0.4 W = 87 um) on M5, and predictions on its vertical inner edge (0.5 H = 72 um) on M4 and M6. About 650 pins share each edge. At M5's pitch of 48 nm the horizontal edge has 1,800 tracks, one pin on every second or third track. The vertical edge has 1,500 M4 and 1,130 M6 tracks. The 1,280 sample pins arrive where the lanes draw the most current, so the inside corner gets a partial placement blockage that keeps its density below the block's average. Signals route on M1 to M7; M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid is fed only from the chip's bumps. They lie on a 40 um lattice whose origin is the box's lower-left corner, with VDD at (40 i, 40 j) for even i + j and VSS for odd i + j. Each bump is a 16 um square pad on its net's M9, and a bump serves the block only when its whole pad lies over the L. Bumps over the notch belong to the neighbour. At W = 217 um and H = 145 um this gives 11 bumps: 6 VDD and 5 VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - bumps at x (um)
+   * - 40
+     - 40 (VDD), 80 (VSS), 120 (VDD), 160 (VSS), 200 (VDD)
+   * - 80
+     - 40 (VSS), 80 (VDD), 120 (VSS)
+   * - 120
+     - 40 (VDD), 80 (VSS), 120 (VDD)
+
+The bumps at x = 120 um need W of at least 213 um (0.6 W >= 128 um for the pads at y = 80 and 120), so the outline at RTL freeze decides the bump count. For sign-off each bump is fed at a 5 x 5 array of points at 4 um spacing over its pad.
+
+M1 followpins and the lower straps feed the cells, M7 straps are kept sparse for signal routing, and M8 and M9 form a mesh designed from the bump positions so that every pad lands on straps of its own net. Static IR drop is judged at the typical corner on the sustained workload's power, with 2.5 mW added for each statistics memory and 1.0 mW for each cost bank, so IR figures that rest on those values are estimates. Static drop scales with current, so the limit of 3% at 1.25 times the peak workload's power is 2.4% at the workload's power. The first split of that budget is 1.2% in the bump mesh (M8, M9), 0.6% in M5 to M7 and 0.6% in the rails.
+
+Verification
+------------
+
+The self-checking testbench ``tb/arno_sda_tb.sv`` was written from this specification and the interface document by an engineer other than the RTL's author. It holds its own model of the cost rules in SystemVerilog and compares every tree beat. ``model/sda_model.py`` is a separate reference model of the same rules in Python, and ``model/test_walk_order.py`` shows that its records and trees do not depend on the walk order. ``model/check_bank_map.py`` checks the bank map in the RTL package against the rule of section "Tree walker and cost loop", and ``model/cycle_model.py`` gives the walk and emission figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``test=workload``
+     - eight noise-like candidates per 8x8, early termination off, CTUs back to back; prints ``FIGURE ctu_cycles`` and ``FIGURE lanes``; its activity gives the power figure
+   * - ``test=random``
+     - one to eight candidates per original with random gaps on both streams
+   * - ``test=backpressure``
+     - ``tree_ready`` stalls while both CTUs are in flight
+   * - ``test=flat``
+     - early termination on: the bar CTU, a quadrant-step 8x8 and half-flat CTUs
+   * - ``test=registers``
+     - every register, writes during a CTU, depth-limit sets
+   * - ``test=format``
+     - the longest reachable tree and a one-code tree
+   * - ``test=reset_clk``
+     - ``rst_n`` alone in mid-traffic, with the sources carrying on, including a reset between the two streams' CTU starts
+   * - ``test=reset_cfg``
+     - ``cfg_rst_n`` alone in every phase of a request
+   * - ``test=reset_phase``
+     - each reset at random phases of a transfer, at its minimum length in each cycle of a register transfer, and an access in the first cycle after each reset
+   * - ``test=reset_both``
+     - both resets together from a random start state
+
+The project's own scripts cover what the ``signoff`` command does not: a scan shift simulation through every chain, a four-state Icarus simulation of the netlist in which no control output is unknown after reset, the SLVT share of instances, the floorplan and scan targets of the placed database, and the clock tree's insertion delay and skew.

@@ -1,0 +1,54 @@
+include = ["signoff/arno_sda.limits.toml", "signoff/bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/arno_sda/1_synth.v"
+odb = "build/arno_sda/6_final.odb"
+gds = "build/arno_sda/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains, their ports and lockup latches are stitched into the placed database"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset enters its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level", "u_register_file.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_*", "u_register_file.read_hold*"]
+reason = "request fields and read data are held while the synchronized level is up"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a scan chain passes between clock domains"
