@@ -180,7 +180,7 @@ Every CTU gives one tree, and trees leave in CTU order. A tree is a header beat 
    * - 63:40
      - 0
 
-Code beats hold the tree's split codes in pre-order, 21 codes to a beat. Code j of the tree lies in beat j / 21 (integer division) after the header, at bits ``[3 m + 2 : 3 m]`` with m = j mod 21. Bit 63 is 0. Slots after the last code of the final beat hold the end code 7, and that beat has ``tree_last`` = 1. A tree has at least one code (a root without split) and at most 511.
+Code beats hold the tree's split codes in pre-order, 21 codes to a beat. Code j of the tree lies in beat j / 21 (integer division) after the header, at bits ``[3 m + 2 : 3 m]`` with m = j mod 21. Bit 63 is 0. Slots after the last code of the final beat hold the end code 7, and that beat has ``tree_last`` = 1. When the code count is a multiple of 21, the final beat is full and holds no end code, so a receiver ends the tree on ``tree_last``. A tree has at least one code (a root without split) and at most 511.
 
 .. list-table:: Split codes
    :header-rows: 1

@@ -135,7 +135,7 @@ Children of BT and TT splits have q = 0. An option exists only when all its chil
 
 The canonical split of a state larger than 8x8 is QT when q = 1, and otherwise the binary split across its longer side: BT_H when h > w, BT_V when w >= h. It always exists.
 
-An option is allowed by the depth limits of the CTU's slot when it exists and the side it divides is at least the limit of its kind: w >= ``QT_MIN`` for QT, h >= ``BT_MIN`` for BT_H, w >= ``BT_MIN`` for BT_V, h >= ``TT_MIN`` for TT_H, w >= ``TT_MIN`` for TT_V. Children are smaller than their parent, so a state whose canonical split is not allowed has only descendants whose canonical splits are not allowed either.
+An option is allowed by the depth limits of the CTU's slot when it exists and the side it divides is at least the limit of its kind: w >= ``QT_MIN`` for QT, h >= ``BT_MIN`` for BT_H, w >= ``BT_MIN`` for BT_V, h >= ``TT_MIN`` for TT_H, w >= ``TT_MIN`` for TT_V. Children are no larger than their parent in either side, so when no split of a state is allowed, none is allowed for any of its canonical descendants either.
 
 Cost model
 ----------
@@ -176,7 +176,7 @@ A state is evaluated as follows.
 5. The option with the lowest cost wins. Of equal costs the lower code wins, so the leaf wins a tie.
 6. A leaf winner gives value D, code 0 and the candidate, uniform and penalty bits of step 2. A split winner gives value = its cost, code o and zeros in bits 31:27.
 
-A state whose canonical split is not allowed has, by the monotony of the limits, only leaf descendants, so its leaf option always exists and every state has at least one option. The RTL asserts this. The states visited are the root and the children of every evaluated split, plus the canonical children of every visited state. A state's record depends only on the state, the CTU's statistics, its flat map and its slot, never on the parent that reached it, so a record is written once and serves every parent. Early termination depends only on the state's own flatness, and every square inside a flat square is flat, so below a flat area only canonical splits are walked.
+A state that the limits allow no split has, by the monotony of the limits, only leaves among its canonical descendants, so its leaf option exists. A state with an allowed split has that split. Every state therefore has at least one option: ``model/test_walk_order.py`` checks this for every state under every combination of limits, with early termination on and off, and the RTL asserts it. The states visited are the root and the children of every evaluated split, plus the canonical children of every visited state. A state's record depends only on the state, the CTU's statistics, its flat map and its slot, never on the parent that reached it, so a record is written once and serves every parent. Early termination depends only on the state's own flatness, and every square inside a flat square is flat, so below a flat area only canonical splits are walked.
 
 The root's cost, cost(root record), goes into the tree's header. The tree lists the root's code and, for each node with a split, the codes of its children's records in pre-order, as the interface document gives.
 
