@@ -50,5 +50,5 @@ reason = "request fields and read data are held while the synchronized level is 
 
 [[allow]]
 what = "latch"
-names = ["*lockup*"]
+names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock domains"
