@@ -222,7 +222,7 @@ The register port is a four-phase request and acknowledge handshake in the ``cfg
 3. The requester lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 4. A new request may be raised once ``cfg_ack`` is 0.
 
-A request is acknowledged only while both domains are out of reset. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
+A request is served only while both domains are out of reset, and the ``clk`` side serves none in the first 15 cycles after its reset ends. That hold-off lets an acknowledge that a ``clk`` reset cut short reach the ``cfg_clk`` side before the same request can be served again. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0, and 0 after a write. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
 
 Registers
 ^^^^^^^^^
