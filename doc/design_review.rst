@@ -72,3 +72,8 @@ The plan was checked against the requirements by working concrete cases through 
      - high
      - The reset synchronizer is clocked in both directions, so the port gates, the memory enables and the synchronous resets come from a register and are timed as normal paths. The added latency is part of the minimum reset length.
      - Static timing of the gate paths in ``func``; ``test=reset_phase``
+   * - R13
+     - Trial synthesis gave 119,385 cells at ``LANES`` = 2 and 111,355 at ``LANES`` = 1, against the plan's 50,000 and its cell area of 8,000 um2 against 20,582. The rule that sets ``LANES`` nearest 50,000 instances cannot reach its aim, since one lane pair costs about 8,000 cells, and the first outline (W = 217 um) cannot hold the cells.
+     - medium
+     - ``LANES`` stays at 2, the customer's planned value. The outline is derived from the synthesized area at RTL freeze, so W grows to about 300 um and the bump count with it.
+     - ``runs/trial_synthesis.rst``; utilization from ``scripts/check_floorplan``
