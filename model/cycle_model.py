@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from collections import Counter, deque
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from bank_map import location
+
+FIFO_DEPTH = 2
+WINDOW = 8
+WRITE_BUFFER = 10
+LEAF_QUEUE = 2
+FORWARD_DISTANCE = 3
+PIPE_DEPTH = 8
+SETUP_CYCLES = 9
+FINISH_CYCLES = 2
+CODES_PER_BEAT = 21
+ROOT = (0, 0, 128, 128, 1)
+
+# the 14 child lanes of a state: QT 0-3, BT_H 4-5, BT_V 6-7, TT_H 8-10, TT_V 11-13
+OPTION_LANES = {1: range(0, 4), 2: range(4, 6), 3: range(6, 8), 4: range(8, 11), 5: range(11, 14)}
+
+
+def lanes(state):
+    x, y, w, h, q = state
+    splits = {}
+    if q and w == h and w >= 16:
+        half = w // 2
+        splits[1] = [(x, y, half, half, 1), (x + half, y, half, half, 1),
+                     (x, y + half, half, half, 1), (x + half, y + half, half, half, 1)]
+    if h >= 16:
+        splits[2] = [(x, y, w, h // 2, 0), (x, y + h // 2, w, h // 2, 0)]
+    if w >= 16:
+        splits[3] = [(x, y, w // 2, h, 0), (x + w // 2, y, w // 2, h, 0)]
+    if h >= 32:
+        splits[4] = [(x, y, w, h // 4, 0), (x, y + h // 4, w, h // 2, 0), (x, y + 3 * h // 4, w, h // 4, 0)]
+    if w >= 32:
+        splits[5] = [(x, y, w // 4, h, 0), (x + w // 4, y, w // 2, h, 0), (x + 3 * w // 4, y, w // 4, h, 0)]
+    result = [None] * 14
+    for code, kids in splits.items():
+        if all(min(k[2], k[3]) >= 8 and max(k[2], k[3]) <= 4 * min(k[2], k[3]) for k in kids):
+            for lane, kid in zip(OPTION_LANES[code], kids):
+                result[lane] = kid
+    return result
+
+
+def is_leaf(state):
+    return state[2] == 8 and state[3] == 8
+
+
+def is_small(state):
+    # 16x8 and 8x16 have only 8x8 children, so the walker hands them over without a push
+    return state[2] * state[3] == 128
+
+
+def bank(state):
+    return location(*state)[0]
+
+
+def z_index(x8, y8):
+    return sum((x8 >> b & 1) << (2 * b) | (y8 >> b & 1) << (2 * b + 1) for b in range(4))
+
+
+def last_leaf(state):
+    x, y, w, h, _ = state
+    return z_index((x + w) // 8 - 1, (y + h) // 8 - 1)
+
+
+def walked(state):
+    # early termination off and the widest depth limits: every existing option is evaluated
+    return [kid for kid in lanes(state) if kid]
+
+
+# state generator: leaf stream in z order, depth-first stack over the larger states
+class Walker:
+    def __init__(self):
+        self.position = 0
+        self.stats_data = None
+        self.visited = {ROOT}
+        self.stack = [[ROOT, False]]
+        self.idle = Counter()
+        self.max_depth = 1
+
+    def leaf_step(self, leaf_queue):
+        if self.stats_data is not None:
+            x, y = self.xy(self.stats_data)
+            leaf_queue.append([self.stats_data, {(8 * x, 8 * y, 8, 8, 0), (8 * x, 8 * y, 8, 8, 1)}])
+            self.stats_data = None
+        if self.position < 256 and len(leaf_queue) < LEAF_QUEUE:
+            self.stats_data = self.position
+            self.position += 1
+
+    @staticmethod
+    def xy(index):
+        x = sum((index >> (2 * b) & 1) << b for b in range(4))
+        y = sum((index >> (2 * b + 1) & 1) << b for b in range(4))
+        return x, y
+
+    def unvisited(self, state):
+        return [kid for kid in walked(state) if not is_leaf(kid) and kid not in self.visited]
+
+    def step(self, fifo, watermark):
+        if not self.stack:
+            return
+        if len(fifo) >= FIFO_DEPTH:
+            self.idle['fifo full'] += 1
+            return
+        top = self.stack[-1]
+        if top[1]:
+            if last_leaf(top[0]) >= watermark:
+                self.idle['leaves'] += 1
+                return
+            fifo.append(self.stack.pop()[0])
+            if self.stack:
+                parent = self.stack[-1]
+                todo = self.unvisited(parent[0])
+                big = [kid for kid in todo if not is_small(kid)]
+                if big:
+                    self.push(parent, big[0], len(todo) == 1)
+                elif not todo:
+                    parent[1] = True
+            return
+        todo = self.unvisited(top[0])
+        small = [kid for kid in todo if is_small(kid)]
+        big = [kid for kid in todo if not is_small(kid)]
+        handed = small[0] if small else (top[0] if not todo else None)
+        if handed is not None and last_leaf(handed) >= watermark:
+            self.idle['leaves'] += 1
+            return
+        if not todo:
+            fifo.append(self.stack.pop()[0])
+            return
+        if small:
+            self.visited.add(small[0])
+            fifo.append(small[0])
+        else:
+            self.idle['push alone'] += 1
+        if big:
+            self.push(top, big[0], len(todo) == 1 + bool(small))
+        elif len(todo) == 1:
+            top[1] = True
+
+    def push(self, parent, kid, last):
+        self.visited.add(kid)
+        parent[1] = last
+        self.stack.append([kid, False])
+        self.max_depth = max(self.max_depth, len(self.stack))
+
+
+# evaluator: issue window (select, locate, read), sum stages, write buffer, leaf writes
+class Evaluator:
+    def __init__(self):
+        self.window = []
+        self.entered = {}
+        self.urgent = set()
+        self.ready_at = {}
+        self.issued = {}
+        self.written = {}
+        self.read_banks = {}
+        self.pipe = deque()
+        self.fresh = None
+        self.buffer = deque()
+        self.second_read = None
+        self.other_issue = {}
+        self.bank_wait = {}
+        self.holds = 0
+        self.double_reads = 0
+        self.buffer_peak = 0
+        self.watermark = 0
+
+    @staticmethod
+    def double(state):
+        # a square of 32 or more may have two children in a bank, so it always takes two read cycles
+        return state[2] == state[3] >= 32
+
+    def ready(self, state, now):
+        extra = int(self.double(state))
+        return all(is_leaf(kid) or self.ready_at.get(kid, now + 1) + extra <= now for kid in walked(state))
+
+    def note(self, table, states, now):
+        for state in states:
+            table.setdefault(state, []).append(now)
+
+    def step(self, now, fifo, leaf_queue):
+        ready = [s for s in self.window if s is not self.second_read and self.ready(s, now)]
+        if self.second_read is not None:
+            state = self.second_read
+            self.second_read = None
+            self.window.remove(state)
+            self.effective(state, now)
+            self.note(self.bank_wait, ready, now)
+        elif ready and len(self.buffer) >= WRITE_BUFFER - 4:
+            self.holds += 1
+            self.note(self.bank_wait, ready, now)
+        elif ready:
+            urgent = [s for s in ready if s in self.urgent]
+            state = (urgent or ready)[0]
+            self.note(self.other_issue, [s for s in ready if s is not state], now)
+            if self.double(state):
+                self.double_reads += 1
+                self.second_read = state
+                self.note(self.bank_wait, [state], now)
+                self.pending_reads(state, now + 3, 0)
+                self.pending_reads(state, now + 4, 1)
+            else:
+                self.window.remove(state)
+                self.pending_reads(state, now + 3, 0)
+                self.effective(state, now)
+        busy = self.read_banks.pop(now, set())
+
+        # a bank not read takes the fresh record, else the oldest buffered record, else a leaf record
+        if self.fresh is not None:
+            if bank(self.fresh) in busy:
+                self.buffer.append(self.fresh)
+            else:
+                busy.add(bank(self.fresh))
+            self.fresh = None
+        if self.buffer and bank(self.buffer[0]) not in busy:
+            busy.add(bank(self.buffer.popleft()))
+        if leaf_queue:
+            for leaf in list(leaf_queue[0][1]):
+                if bank(leaf) not in busy:
+                    busy.add(bank(leaf))
+                    leaf_queue[0][1].remove(leaf)
+                    self.written[leaf] = now
+            if not leaf_queue[0][1]:
+                leaf_queue.popleft()
+                self.watermark += 1
+
+        while self.pipe and self.pipe[0][0] == now + 1:
+            self.fresh = self.pipe.popleft()[1]
+            self.written[self.fresh] = now + 1
+        self.buffer_peak = max(self.buffer_peak, len(self.buffer))
+
+        if fifo and len(self.window) < WINDOW:
+            state = fifo.popleft()
+            self.entered[state] = now
+            if not all(is_leaf(kid) or self.ready_at.get(kid, now + 2) <= now + 1 for kid in walked(state)):
+                self.urgent.add(state)
+            self.window.append(state)
+
+    def pending_reads(self, state, cycle, rank):
+        per_bank = Counter(bank(kid) for kid in walked(state))
+        self.read_banks.setdefault(cycle, set()).update(b for b, n in per_bank.items() if n > rank)
+
+    def effective(self, state, now):
+        self.issued[state] = now
+        self.ready_at[state] = now + FORWARD_DISTANCE
+        self.pipe.append((now + PIPE_DEPTH, state))
+
+
+def walk():
+    walker = Walker()
+    evaluator = Evaluator()
+    fifo = deque()
+    leaf_queue = deque()
+    now = SETUP_CYCLES
+    while ROOT not in evaluator.written or evaluator.buffer or evaluator.fresh:
+        evaluator.step(now, fifo, leaf_queue)
+        walker.leaf_step(leaf_queue)
+        walker.step(fifo, evaluator.watermark)
+        now += 1
+    return now + FINISH_CYCLES, walker, evaluator
+
+
+def parent_bound(evaluator):
+    # written no later than t + 6 + contention; t is the last child's write, or three cycles after the arrival
+    # for a parent that arrives later, which then counts contention from its arrival
+    excess = Counter()
+    delay = Counter()
+    for state in evaluator.issued:
+        late = state not in evaluator.urgent
+        start = evaluator.entered[state] + 3 if late else max(evaluator.written[kid] for kid in walked(state))
+        delay['arrived later' if late else 'waiting', evaluator.written[state] - start] += 1
+        counted = sum(1 for t in evaluator.other_issue.get(state, []) if late or t > start)
+        counted += len(evaluator.bank_wait.get(state, []))
+        excess[evaluator.written[state] - start - counted] += 1
+    return delay, excess
+
+
+# emission: a split node costs a locate cycle, its read cycles and a capture cycle; a capture whose children
+# are all leaves continues with the next split child on the stack, and a stack entry without one takes a cycle
+def emission(codes_of):
+    def kids(state):
+        return [lanes(state)[lane] for lane in OPTION_LANES[codes_of[state]]]
+
+    def first_split(pending):
+        return next((i for i, k in enumerate(pending) if codes_of[k]), None)
+
+    cycles = 1
+    codes = 1
+    stack = []
+    node = ROOT if codes_of[ROOT] else None
+    while node is not None:
+        children = kids(node)
+        cycles += 2 + max(Counter(bank(k) for k in children).values())
+        codes += len(children)
+        split = first_split(children)
+        node = None
+        if split is not None:
+            node = children[split]
+            if split + 1 < len(children):
+                stack.append(children[split + 1:])
+            continue
+        resumed = False
+        while stack and node is None:
+            pending = stack.pop()
+            split = first_split(pending)
+            if split is None or resumed:
+                cycles += 1
+                resumed = True
+            if split is not None:
+                node = pending[split]
+                if split + 1 < len(pending):
+                    stack.append(pending[split + 1:])
+    beats = 1 + (codes + CODES_PER_BEAT - 1) // CODES_PER_BEAT
+    return cycles + 2, codes, beats
+
+
+def binary_tree():
+    # every state above 8x8 splits across its longer side: 255 splits and 511 codes
+    codes = {}
+    for kid in reachable():
+        codes[kid] = 0 if is_leaf(kid) else (2 if kid[3] > kid[2] else 3)
+    return codes
+
+
+def reachable():
+    seen = {ROOT}
+    todo = [ROOT]
+    while todo:
+        for kid in walked(todo.pop()):
+            if kid not in seen:
+                seen.add(kid)
+                todo.append(kid)
+    return seen
+
+
+def noise_tree(seed):
+    from sda_model import Config, make_ctu, run_ctu
+    originals, predictions = make_ctu('noise', 8, seed)
+    result = run_ctu(originals, predictions, Config())
+    return {state: record.code for state, record in result.records.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Cycle model of the tree walker, split evaluator and tree output.')
+    parser.add_argument('--seed', type=int, default=1, help='seed of the noise CTU')
+    args = parser.parse_args()
+
+    cycles, walker, evaluator = walk()
+    print(f'walk: {cycles} cycles for {len(evaluator.written)} states ({SETUP_CYCLES} of set-up, '
+          f'{FINISH_CYCLES} to hand over), '
+          f'{len(evaluator.issued)} issued, {evaluator.double_reads} with two read cycles')
+    print(f'  walker stalls {dict(walker.idle)}, stack depth {walker.max_depth}')
+    print(f'  issue holds {evaluator.holds}, write buffer peak {evaluator.buffer_peak} of {WRITE_BUFFER}')
+    worst = 0
+    for name, codes in (('noise CTU', noise_tree(args.seed)), ('511-code tree', binary_tree())):
+        out, count, beats = emission(codes)
+        worst = max(worst, cycles + out)
+        print(f'{name}: emission {out} cycles for {count} codes in {beats} beats, walk plus emission {cycles + out}')
+    delay, excess = parent_bound(evaluator)
+    for kind in ('waiting', 'arrived later'):
+        counts = sorted((d, n) for (k, d), n in delay.items() if k == kind)
+        print(f'parent write minus {"last child write" if kind == "waiting" else "arrival plus 3"} ({kind}): '
+              + ', '.join(f'{d}: {n}' for d, n in counts))
+    print(f'bound check: write minus (start + contention) at most {max(excess)} (limit 6)')
+    return 0 if max(excess) <= 6 and worst <= 2700 else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
