@@ -29,7 +29,7 @@ For candidate p of an original o, the residual of 4x4 quadrant u (u = 0 to 3 in 
         | 1  1 -1 -1 |
         | 1 -1 -1  1 |
 
-The 4x4 cost is ``satd4 = (sum of |T(i, j)| + 1) >> 1``, at most 32,736. The candidate's cost is the sum of its four quadrants' costs, ``satd8``, at most 130,944 (17 bits). The chosen candidate of an 8x8 is the one with the lowest ``satd8``; of equal costs the lower candidate number wins.
+The 4x4 cost is ``satd4 = (sum of |T(i, j)| + 1) >> 1``, at most 32,736. Every entry of T has the same parity, so the sum is even and the rounding never acts. The candidate's cost is the sum of its four quadrants' costs, ``satd8``, at most 130,944 (17 bits). The chosen candidate of an 8x8 is the one with the lowest ``satd8``; of equal costs the lower candidate number wins.
 
 Statistics
 ----------
@@ -183,15 +183,15 @@ The root's cost, cost(root record), goes into the tree's header. The tree lists 
 Tree walker and cost loop
 -------------------------
 
-The walker emits states in post-order, children before parents. Its state generator keeps the depth-first stack and a visited map. In one cycle it pops a finished state and pushes the next unvisited child, reading the visited bits of all of a state's children at once, and it hands an 8x8 leaf to the evaluator without a push. It runs ahead of the evaluator through a short FIFO, so it supplies one state a cycle.
+The walker emits states in post-order, children before parents, in two streams. The 8x8 states need no walk: the walker reads the 256 statistics words in z order and hands each to the evaluator, which writes the two leaf records of that position (q = 0 and q = 1) into idle bank cycles and counts the positions written. The larger states come from a depth-first state generator with a stack and a visited map, banked like the cost banks and cleared when a CTU's walk starts. Its map covers only states larger than 8x8 (bank addresses 64 to 255), and 16x8 and 8x16 states, whose children are all 8x8, are handed over without a push. A state leaves the generator only after every 8x8 inside it has been written.
 
-The evaluator accepts one state a cycle. Its stages are issue with the pending-write compare, bank read, option sums, minimum select and write. A child whose record is still in the pipeline is forwarded from the minimum-select stage into its parent's sum stage. The compare of up to 14 child locations against the states in flight and the write buffer resolves within the issue cycle. An issue window of eight states lets an independent state fill the cycles in which a parent waits, and a parent whose last child has just been written goes first.
+The evaluator accepts one state a cycle into an issue window and works in stages: select from the window, locate the state's up to 14 children (``state_children``, through the bank map), route the reads to the banks, bank read (one cycle, or two where two children share a bank, and always two for a square of side 32 or more), data (record from a bank, the write buffer or the record just decided, with the penalty shift), two sum stages in carry-save form, minimum select and write. Dependencies are compared when a state enters the window, against the window and the two states last issued; the write buffer is compared per bank in the data stage, and the record in minimum select is forwarded to a parent in the data stage. A child's record therefore reaches a waiting parent in exactly three cycles. A parent that waited for a child goes first, otherwise the oldest ready state. The write buffer has ten entries, and issue holds when six are in use.
 
 The state's bank and address come from the bank map in ``bank_map_pkg``. All children of a state with up to eight children lie in different banks, and no bank holds more than two children of any state. ``model/check_bank_map.py`` checks this over all 1,898 states, reading the map from the RTL package. Writes go through a small buffer that drains into idle bank cycles and forwards to reads.
 
-A parent's record is written at most six cycles after its last child's record, without contention. For a parent P whose last child's record is written at cycle t_c, contention is counted as the number of cycles from t_c + 1 until P issues in which P was ready to issue and another state issued, plus the cycles in which P's reads waited for a bank. An RTL assertion holds that P's record is written no later than t_c + 6 + contention. The visited map is cleared when a CTU's walk starts, and an RTL assertion holds that no record is read before this CTU's walk has written it.
+A parent's record is written at most six cycles after its last child's record, without contention. A record counts as written when it leaves minimum select. For a parent P whose last child's record is written at cycle t_c, contention is counted as the number of cycles from t_c + 1 until P issues in which P was ready to issue and another state issued, plus the cycles in which reads waited for a bank (a second read cycle or a write-buffer hold, of P or of a state ahead of it). An RTL assertion holds that P's record is written no later than t_c + 6 + contention. A parent that reaches the window after its children were written is held to its arrival plus 3 in place of t_c. The visited map is cleared when a CTU's walk starts, and an RTL assertion holds that no record is read before this CTU's walk has written it.
 
-Emission reads the chosen tree in pre-order, up to 511 split codes, before the next CTU's walk starts. The children of a split node are read together from their different banks, so emission takes about one cycle per split node.
+Emission reads the chosen tree in pre-order, up to 511 split codes, before the next CTU's walk starts. The children of a split node are read together from their banks, and a node takes three cycles (locate, read, capture), so emission takes about three cycles per split node. ``model/cycle_model.py`` gives 1,829 cycles of walk for a full CTU with early termination off and 1,882 with the emission of a noise CTU's tree; the longest tree, 511 codes, takes 768 cycles of emission, 2,597 in all, within the budget of 2,700.
 
 Memories
 --------
