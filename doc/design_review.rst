@@ -77,3 +77,8 @@ The plan was checked against the requirements by working concrete cases through 
      - medium
      - ``LANES`` stays at 2, the customer's planned value. The outline is derived from the synthesized area at RTL freeze, so W grows to about 300 um and the bump count with it.
      - ``runs/trial_synthesis.rst``; utilization from ``scripts/check_floorplan``
+   * - R14
+     - The depth-first generator's step (child locations, a read of all children's visited bits, the choice of the next child, stack and map update) measured about 4,800 ps before placement, five times the 943 ps period, and no added stage keeps one state a cycle.
+     - high
+     - The walker sends all 1,386 states above 8x8 in a fixed post-order from constant per-shape maps, with shape delays that spread parents over several steps. Records depend only on their state, so the trees are unchanged; early termination no longer shortens the walk. The longest stage measured 957 ps against 970 ps for the reference stage, and walk plus emission is 1,700 cycles for a noise CTU and 2,415 for the longest tree.
+     - all bench runs; the parent-bound assertion; ``model/cycle_model.py``. The delay table was found by trial, so the parent bound rests on the assertion in the bench runs, not on a proof.

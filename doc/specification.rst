@@ -176,22 +176,24 @@ A state is evaluated as follows.
 5. The option with the lowest cost wins. Of equal costs the lower code wins, so the leaf wins a tie.
 6. A leaf winner gives value D, code 0 and the candidate, uniform and penalty bits of step 2. A split winner gives value = its cost, code o and zeros in bits 31:27.
 
-A state that the limits allow no split has, by the monotony of the limits, only leaves among its canonical descendants, so its leaf option exists. A state with an allowed split has that split. Every state therefore has at least one option: ``model/test_walk_order.py`` checks this for every state under every combination of limits, with early termination on and off, and the RTL asserts it. The states visited are the root and the children of every evaluated split, plus the canonical children of every visited state. A state's record depends only on the state, the CTU's statistics, its flat map and its slot, never on the parent that reached it, so a record is written once and serves every parent. Early termination depends only on the state's own flatness, and every square inside a flat square is flat, so below a flat area only canonical splits are walked.
+A state that the limits allow no split has, by the monotony of the limits, only leaves among its canonical descendants, so its leaf option exists. A state with an allowed split has that split. Every state therefore has at least one option: ``model/test_walk_order.py`` checks this for every state under every combination of limits, with early termination on and off, and the RTL asserts it. A state's record depends only on the state, the CTU's statistics, its flat map and its slot, never on the parent that reads it, so a record is written once and serves every parent. The walker evaluates every reachable state; a parent reads only the children of its canonical split and of its evaluated splits. Early termination depends only on the state's own flatness, and every square inside a flat square is flat, so below a flat area only canonical splits are compared.
 
 The root's cost, cost(root record), goes into the tree's header. The tree lists the root's code and, for each node with a split, the codes of its children's records in pre-order, as the interface document gives.
 
 Tree walker and cost loop
 -------------------------
 
-The walker emits states in post-order, children before parents, in two streams. The 8x8 states need no walk: the walker reads the 256 statistics words in z order and hands each to the evaluator, which writes the two leaf records of that position (q = 0 and q = 1) into idle bank cycles and counts the positions written. The larger states come from a depth-first state generator with a stack and a visited map, banked like the cost banks and cleared when a CTU's walk starts. Its map covers only states larger than 8x8 (bank addresses 64 to 255), and 16x8 and 8x16 states, whose children are all 8x8, are handed over without a push. A state leaves the generator only after every 8x8 inside it has been written.
+The walker emits states in post-order, children before parents, in two streams. The 8x8 states need no walk: the walker reads the 256 statistics words in z order and hands each to the evaluator, which writes the two leaf records of that position (q = 0 and q = 1) into idle bank cycles and counts the positions written.
+
+The 1,386 larger states leave the walker in a fixed order, every CTU, whatever the depth limits, the early termination and the flat map. A record depends only on its state, the CTU's statistics, flat map and slot, so a record that no parent reads changes nothing, and the walker needs neither a stack nor a visited map. Each state belongs to a step: the z index of its last 8x8 plus a delay that depends on its shape (0 for the smallest shapes, rising in threes to 15 for the seven largest). Within a step, smaller shapes go first. A child is never larger than its parent and never has a larger delay, so every child leaves before its parents, and a state leaves only after every 8x8 inside it has been written. The delays spread the parents of one z index over several steps, so that they do not reach the evaluator in bursts. For each shape a constant 256-bit map marks the z indices at which its states end; the walker fetches the map two steps ahead, picks the shape by the lowest set bit, and works out the state's position and options on the way into a two-entry queue.
 
 The evaluator accepts one state a cycle into an issue window and works in stages: select from the window, locate the state's up to 14 children (``state_children``, through the bank map), route the reads to the banks, bank read (one cycle, or two where two children share a bank, and always two for a square of side 32 or more), data (record from a bank, the write buffer or the record just decided, with the penalty shift), two sum stages in carry-save form, minimum select and write. Dependencies are compared when a state enters the window, against the window and the two states last issued; the write buffer is compared per bank in the data stage, and the record in minimum select is forwarded to a parent in the data stage. A child's record therefore reaches a waiting parent in exactly three cycles. A parent that waited for a child goes first, otherwise the oldest ready state. The write buffer has ten entries, and issue holds when six are in use.
 
 The state's bank and address come from the bank map in ``bank_map_pkg``. All children of a state with up to eight children lie in different banks, and no bank holds more than two children of any state. ``model/check_bank_map.py`` checks this over all 1,898 states, reading the map from the RTL package. Writes go through a small buffer that drains into idle bank cycles and forwards to reads.
 
-A parent's record is written at most six cycles after its last child's record, without contention. A record counts as written when it leaves minimum select. For a parent P whose last child's record is written at cycle t_c, contention is counted as the number of cycles from t_c + 1 until P issues in which P was ready to issue and another state issued, plus the cycles in which reads waited for a bank (a second read cycle or a write-buffer hold, of P or of a state ahead of it). An RTL assertion holds that P's record is written no later than t_c + 6 + contention. A parent that reaches the window after its children were written is held to its arrival plus 3 in place of t_c. The visited map is cleared when a CTU's walk starts, and an RTL assertion holds that no record is read before this CTU's walk has written it.
+A parent's record is written at most six cycles after its last child's record, without contention. A record counts as written when it leaves minimum select. For a parent P whose last child's record is written at cycle t_c, contention is counted as the number of cycles from t_c + 1 until P issues in which P was ready to issue and another state issued, plus the cycles in which reads waited for a bank (a second read cycle or a write-buffer hold, of P or of a state ahead of it). An RTL assertion holds that P's record is written no later than t_c + 6 + contention. A parent that reaches the window after its children were written is held to its arrival plus 3 in place of t_c. An RTL assertion holds that no record is read before this CTU's walk has written it.
 
-Emission reads the chosen tree in pre-order, up to 511 split codes, before the next CTU's walk starts. The children of a split node are read together from their banks, and a node takes three cycles (locate, read, capture), so emission takes about three cycles per split node. ``model/cycle_model.py`` gives 1,829 cycles of walk for a full CTU with early termination off and 1,882 with the emission of a noise CTU's tree; the longest tree, 511 codes, takes 768 cycles of emission, 2,597 in all, within the budget of 2,700.
+Emission reads the chosen tree in pre-order, up to 511 split codes, before the next CTU's walk starts. The children of a split node are read together from their banks, and a node takes three cycles (locate, read, capture), so emission takes about three cycles per split node. ``model/cycle_model.py`` gives 1,647 cycles of walk for every CTU and 1,700 with the emission of a noise CTU's tree; the longest tree, 511 codes, takes 768 cycles of emission, 2,415 in all, within the budget of 2,700. The RTL's walk takes 1,651 cycles on the same CTU.
 
 Memories
 --------

@@ -49,11 +49,6 @@ def is_leaf(state):
     return state[2] == 8 and state[3] == 8
 
 
-def is_small(state):
-    # 16x8 and 8x16 have only 8x8 children, so the walker hands them over without a push
-    return state[2] * state[3] == 128
-
-
 def bank(state):
     return location(*state)[0]
 
@@ -72,15 +67,48 @@ def walked(state):
     return [kid for kid in lanes(state) if kid]
 
 
-# state generator: leaf stream in z order, depth-first stack over the larger states
+SHAPES = [(8, 16, 0), (16, 8, 0), (8, 32, 0), (16, 16, 0), (16, 16, 1), (32, 8, 0), (16, 32, 0), (32, 16, 0),
+          (16, 64, 0), (32, 32, 0), (32, 32, 1), (64, 16, 0), (32, 64, 0), (64, 32, 0), (32, 128, 0), (64, 64, 0),
+          (64, 64, 1), (128, 32, 0), (64, 128, 0), (128, 64, 0), (128, 128, 1)]
+SHAPE_DELAY = [0, 0, 3, 3, 3, 3, 6, 6, 9, 9, 9, 9, 12, 12, 15, 15, 15, 15, 15, 15, 15]
+
+
+def corner_maps():
+    # bit l of a shape's map: a reachable state of the shape ends at the 8x8 of z index l
+    maps = [0] * len(SHAPES)
+    for state in reachable():
+        if not is_leaf(state):
+            maps[SHAPES.index(state[2:])] |= 1 << last_leaf(state)
+    return maps
+
+
+def steps():
+    # a shape's states follow its corner map with the shape's delay in steps, smaller shapes first in a step, so
+    # every child comes before its parents and a parent tends to arrive after its children are written
+    maps = corner_maps()
+    result = []
+    for step in range(256 + max(SHAPE_DELAY)):
+        states = []
+        for (w, h, q), delay, value in zip(SHAPES, SHAPE_DELAY, maps):
+            leaf = step - delay
+            if 0 <= leaf < 256 and value >> leaf & 1:
+                x, y = Walker.xy(leaf)
+                states.append((8 * (x + 1) - w, 8 * (y + 1) - h, w, h, q))
+        result.append(states)
+    return result
+
+
+# state generator: leaf stream in z order; the map of a step is fetched two steps ahead, one state of the current
+# step moves to the head register each cycle, and a step whose map is empty costs a cycle
 class Walker:
     def __init__(self):
         self.position = 0
         self.stats_data = None
-        self.visited = {ROOT}
-        self.stack = [[ROOT, False]]
+        self.steps = steps()
+        self.current = -2
+        self.pending = []
+        self.head = None
         self.idle = Counter()
-        self.max_depth = 1
 
     def leaf_step(self, leaf_queue):
         if self.stats_data is not None:
@@ -97,55 +125,23 @@ class Walker:
         y = sum((index >> (2 * b + 1) & 1) << b for b in range(4))
         return x, y
 
-    def unvisited(self, state):
-        return [kid for kid in walked(state) if not is_leaf(kid) and kid not in self.visited]
-
     def step(self, fifo, watermark):
-        if not self.stack:
-            return
-        if len(fifo) >= FIFO_DEPTH:
-            self.idle['fifo full'] += 1
-            return
-        top = self.stack[-1]
-        if top[1]:
-            if last_leaf(top[0]) >= watermark:
+        leave = False
+        if self.head is not None:
+            if len(fifo) >= FIFO_DEPTH:
+                self.idle['fifo full'] += 1
+            elif last_leaf(self.head) >= watermark:
                 self.idle['leaves'] += 1
-                return
-            fifo.append(self.stack.pop()[0])
-            if self.stack:
-                parent = self.stack[-1]
-                todo = self.unvisited(parent[0])
-                big = [kid for kid in todo if not is_small(kid)]
-                if big:
-                    self.push(parent, big[0], len(todo) == 1)
-                elif not todo:
-                    parent[1] = True
-            return
-        todo = self.unvisited(top[0])
-        small = [kid for kid in todo if is_small(kid)]
-        big = [kid for kid in todo if not is_small(kid)]
-        handed = small[0] if small else (top[0] if not todo else None)
-        if handed is not None and last_leaf(handed) >= watermark:
-            self.idle['leaves'] += 1
-            return
-        if not todo:
-            fifo.append(self.stack.pop()[0])
-            return
-        if small:
-            self.visited.add(small[0])
-            fifo.append(small[0])
-        else:
-            self.idle['push alone'] += 1
-        if big:
-            self.push(top, big[0], len(todo) == 1 + bool(small))
-        elif len(todo) == 1:
-            top[1] = True
-
-    def push(self, parent, kid, last):
-        self.visited.add(kid)
-        parent[1] = last
-        self.stack.append([kid, False])
-        self.max_depth = max(self.max_depth, len(self.stack))
+            else:
+                leave = True
+        if leave:
+            fifo.append(self.head)
+            self.head = None
+        if self.pending and self.head is None:
+            self.head = self.pending.pop(0)
+        if not self.pending and self.current < len(self.steps) - 1:
+            self.current += 1
+            self.pending = list(self.steps[self.current]) if self.current >= 0 else []
 
 
 # evaluator: issue window (select, locate, read), sum stages, write buffer, leaf writes
@@ -347,13 +343,19 @@ def noise_tree(seed):
 def main():
     parser = argparse.ArgumentParser(description='Cycle model of the tree walker, split evaluator and tree output.')
     parser.add_argument('--seed', type=int, default=1, help='seed of the noise CTU')
+    parser.add_argument('--corners', action='store_true', help='print the corner maps of the tree walker and stop')
     args = parser.parse_args()
+
+    if args.corners:
+        for shape, value in zip(SHAPES, corner_maps()):
+            print(f"{shape[0]}x{shape[1]}{' quad' if shape[2] else ''}: 256'h{value:064x}")
+        return 0
 
     cycles, walker, evaluator = walk()
     print(f'walk: {cycles} cycles for {len(evaluator.written)} states ({SETUP_CYCLES} of set-up, '
           f'{FINISH_CYCLES} to hand over), '
           f'{len(evaluator.issued)} issued, {evaluator.double_reads} with two read cycles')
-    print(f'  walker stalls {dict(walker.idle)}, stack depth {walker.max_depth}')
+    print(f'  walker stalls {dict(walker.idle)}')
     print(f'  issue holds {evaluator.holds}, write buffer peak {evaluator.buffer_peak} of {WRITE_BUFFER}')
     worst = 0
     for name, codes in (('noise CTU', noise_tree(args.seed)), ('511-code tree', binary_tree())):

@@ -37,8 +37,7 @@ module tree_walker
   output logic                 state_flat
 );
 
-  localparam int STACK_DEPTH = 7;
-  localparam int FIFO_DEPTH  = 2;
+  localparam int FIFO_DEPTH = 2;
 
   typedef struct packed {
     logic [3:0] x;
@@ -108,16 +107,6 @@ module tree_walker
     return state;
   endfunction
 
-  // z index of the last 8x8 inside a state
-  function automatic logic [7:0] last_leaf(input logic [3:0] x, input logic [3:0] y, input logic [2:0] log_width,
-                                           input logic [2:0] log_height);
-    logic [3:0] last_x;
-    logic [3:0] last_y;
-    last_x = x + ((4'd1 << (log_width - 3'd3)) - 4'd1);
-    last_y = y + ((4'd1 << (log_height - 3'd3)) - 4'd1);
-    return {last_y[3], last_x[3], last_y[2], last_x[2], last_y[1], last_x[1], last_y[0], last_x[0]};
-  endfunction
-
   phase_t                 phase;
   logic                   turn;
   logic [FLAT_BITS-1:0]   flat_map;
@@ -157,232 +146,198 @@ module tree_walker
     end
   end
 
-  // stack
-  state_t                   stack_state [STACK_DEPTH];
-  logic [STACK_DEPTH-1:0]   stack_finished;
-  logic [2:0]               depth;
-  state_t                   top;
-  state_t                   second;
-  logic                     top_finished;
-  state_t                   focus;
+  // walk order: a state above 8x8 belongs to the step given by the z index of its last 8x8 plus the delay of its
+  // shape, and within a step the smaller shapes go first. a child is smaller than its parents and has no larger
+  // delay, so it always leaves first. the delays grow with the area so that a parent mostly reaches the evaluator
+  // after its children are written; without them the six-cycle parent bound fails. maps and delays match the
+  // cycle model
+  localparam int SHAPES = 21;
+
+  localparam logic [SHAPES-1:0][2:0] SHAPE_LOG_WIDTH  = {
+    3'd7, 3'd7, 3'd6, 3'd7, 3'd6, 3'd6, 3'd5, 3'd6, 3'd5, 3'd6, 3'd5, 3'd5, 3'd4, 3'd5, 3'd4, 3'd5, 3'd4, 3'd4,
+    3'd3, 3'd4, 3'd3
+  };
+  localparam logic [SHAPES-1:0][2:0] SHAPE_LOG_HEIGHT = {
+    3'd7, 3'd6, 3'd7, 3'd5, 3'd6, 3'd6, 3'd7, 3'd5, 3'd6, 3'd4, 3'd5, 3'd5, 3'd6, 3'd4, 3'd5, 3'd3, 3'd4, 3'd4,
+    3'd5, 3'd3, 3'd4
+  };
+  localparam logic [SHAPES-1:0]      SHAPE_QUAD       = 21'b100010000010000010000;
+
+  localparam logic [SHAPES-1:0][3:0] SHAPE_DELAY = {
+    4'd15, 4'd15, 4'd15, 4'd15, 4'd15, 4'd15, 4'd15, 4'd12, 4'd12, 4'd9, 4'd9, 4'd9, 4'd9, 4'd6, 4'd6, 4'd3, 4'd3,
+    4'd3, 4'd3, 4'd0, 4'd0
+  };
+  localparam logic [8:0]             LAST_STEP   = 9'd270;
+
+  // bit l of a shape's map is set when a reachable state of that shape ends at the 8x8 of z index l
+  localparam logic [255:0] CORNER_MAP [SHAPES] = '{
+    256'hffffffffffffffffffffffffffffffffffffffffffccffccffffffffffccffcc,
+    256'hfffffffffffffffffffffafafffffafafffffffffffffffffffffafafffffafa,
+    256'hcccccccccccccccccccccccccccccccccccccccccc00cc00cccccccccc00cc00,
+    256'hfffffffffffffffffffffafafffffafaffffffffffccffccfffffafaffccfac8,
+    256'h8888888888888888888888888888888888888888888888888888888888888888,
+    256'haaaaaaaaaaaaaaaaaaaaa0a0aaaaa0a0aaaaaaaaaaaaaaaaaaaaa0a0aaaaa0a0,
+    256'hccccccccccccccccccccc8c8ccccc8c8cccccccccc00cc00ccccc8c8cc00c800,
+    256'haaaaaaaaaaaaaaaaaaaaa0a0aaaaa0a0aaaaaaaaaa88aa88aaaaa0a0aa88a080,
+    256'h8800880088008800880088008800880088008800000000008800880000000000,
+    256'h8888888888888888888880808888808088888888880088008888808088008000,
+    256'h8000800080008000800080008000800080008000800080008000800080008000,
+    256'h8080808080808080808000008080000080808080808080808080000080800000,
+    256'h8800880088008800880080008800800088008800000000008800800000000000,
+    256'h8080808080808080808000008080000080808080800080008080000080000000,
+    256'h8000800000000000800080000000000000000000000000000000000000000000,
+    256'h8000800080008000800000008000000080008000000000008000000000000000,
+    256'h8000000000000000800000000000000080000000000000008000000000000000,
+    256'h8000000080000000000000000000000080000000800000000000000000000000,
+    256'h8000800000000000800000000000000000000000000000000000000000000000,
+    256'h8000000080000000000000000000000080000000000000000000000000000000,
+    256'h8000000000000000000000000000000000000000000000000000000000000000
+  };
+
+  typedef struct packed {
+    logic [3:0] x;
+    logic [3:0] y;
+    logic [2:0] log_width;
+    logic [2:0] log_height;
+    logic       quad;
+    logic [7:0] last_leaf;
+  } entry_t;
+
+  logic [8:0]        step;
+  logic [8:0]        ahead;
+  logic [8:0]        ahead_corner [SHAPES];
+  logic [3:0]        delay;
+  logic [7:0]        corner;
+  logic [SHAPES-1:0] mask;
+  logic [4:0]        count;
+  logic [4:0]        next_count;
+  logic [SHAPES-1:0] next_mask;
+  logic [SHAPES-1:0] ahead_mask;
+  logic [SHAPES-1:0] pick;
+  logic [SHAPES-1:0] rest;
+  logic [SHAPES-1:0] remaining;
+  logic [3:0]        corner_x;
+  logic [3:0]        corner_y;
+  logic [3:0]        span_x;
+  logic [3:0]        span_y;
+  entry_t            picked;
+  entry_t            head;
+  logic              head_valid;
+  logic              take;
+  logic              advance;
+  logic              start_walk;
+  logic              go;
+  logic              last;
+  logic [1:0]        fifo_count;
+  state_t            emit_state;
 
   logic unused_bits;
 
-  assign unused_bits = ^{stats_rd_data[127:23], focus.flat};
+  assign unused_bits = ^stats_rd_data[127:23];
 
+  // map fetch and pick of the smallest shape left in the step
   always_comb begin
-    top          = stack_state[depth == 3'd0 ? 3'd0 : depth - 3'd1];
-    second       = stack_state[depth < 3'd2 ? 3'd0 : depth - 3'd2];
-    top_finished = depth != 3'd0 && stack_finished[depth - 3'd1];
-    focus        = top_finished ? second : top;
+    for (int s = 0; s < SHAPES; s++) begin
+      ahead_corner[s] = ahead - 9'(SHAPE_DELAY[s]);
+      ahead_mask[s]   = ahead >= 9'(SHAPE_DELAY[s]) && ahead_corner[s] < 9'd256
+                        && CORNER_MAP[s][ahead_corner[s][7:0]];
+    end
+    next_count = '0;
+    for (int s = 0; s < SHAPES; s++) begin
+      next_count = next_count + 5'(next_mask[s]);
+    end
+    rest     = mask & (mask - SHAPES'(1));
+    pick     = mask & ~rest;
+    span_x   = '0;
+    span_y   = '0;
+    delay    = '0;
+    picked   = '0;
+    for (int s = 0; s < SHAPES; s++) begin
+      if (pick[s]) begin
+        delay             = delay | SHAPE_DELAY[s];
+        span_x            = span_x | ((4'd1 << (SHAPE_LOG_WIDTH[s] - 3'd3)) - 4'd1);
+        span_y            = span_y | ((4'd1 << (SHAPE_LOG_HEIGHT[s] - 3'd3)) - 4'd1);
+        picked.log_width  = picked.log_width | SHAPE_LOG_WIDTH[s];
+        picked.log_height = picked.log_height | SHAPE_LOG_HEIGHT[s];
+        picked.quad       = picked.quad | SHAPE_QUAD[s];
+      end
+    end
+    corner           = step[7:0] - 8'(delay);
+    corner_x         = {corner[6], corner[4], corner[2], corner[0]};
+    corner_y         = {corner[7], corner[5], corner[3], corner[1]};
+    picked.x         = corner_x - span_x;
+    picked.y         = corner_y - span_y;
+    picked.last_leaf = corner;
   end
 
-  // children of the state in focus: the top, or its parent when the top is finished
-  logic            [13:0] child_exist;
-  logic [13:0]      [3:0] child_x;
-  logic [13:0]      [3:0] child_y;
-  logic [13:0]      [2:0] child_log_width;
-  logic [13:0]      [2:0] child_log_height;
-  logic            [13:0] child_quad;
-  logic [13:0]      [2:0] child_bank;
-  logic [13:0]      [7:0] child_address;
-
-  state_children u_children (
-    .x                (focus.x),
-    .y                (focus.y),
-    .log_width        (focus.log_width),
-    .log_height       (focus.log_height),
-    .quad             (focus.quad),
-    .child_exist      (child_exist),
-    .child_x          (child_x),
-    .child_y          (child_y),
-    .child_log_width  (child_log_width),
-    .child_log_height (child_log_height),
-    .child_quad       (child_quad),
-    .child_bank       (child_bank),
-    .child_address    (child_address)
-  );
-
-  logic [13:0] leaf_lane;
-  logic [13:0] small_lane;
-  logic [13:0] readable;
-  logic [13:0] walked;
-  logic [13:0] rank;
-
-  always_comb begin
-    for (int k = 0; k < 14; k++) begin
-      leaf_lane[k]  = child_log_width[k] == 3'd3 && child_log_height[k] == 3'd3;
-      small_lane[k] = 4'(child_log_width[k]) + 4'(child_log_height[k]) == 4'd7;
-    end
-    readable = child_exist & ~leaf_lane;
-    walked   = (focus.quad ? 14'h000f : (focus.log_height > focus.log_width ? 14'h0030 : 14'h00c0))
-             | {{3{focus.splits[5]}}, {3{focus.splits[4]}}, {2{focus.splits[3]}}, {2{focus.splits[2]}},
-                {4{focus.splits[1]}}};
-    walked   = walked & readable;
-
-    // a state has at most two children in one bank, so each bank of the map has two read ports
-    for (int k = 0; k < 14; k++) begin
-      rank[k] = 1'b0;
-      for (int j = 0; j < k; j++) begin
-        if (readable[j] && child_bank[j] == child_bank[k]) begin
-          rank[k] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // visited map, banked like the cost banks; records of 8x8 states lie below address 64
-  logic [191:0] visited [8];
-  logic [7:0][1:0][7:0] port_address;
-  logic [7:0][1:0]      port_bit;
-  logic [13:0]          visited_lane;
-
-  always_comb begin
-    port_address = '0;
-    for (int k = 0; k < 14; k++) begin
-      if (readable[k]) begin
-        port_address[child_bank[k]][rank[k]] = port_address[child_bank[k]][rank[k]] | child_address[k];
-      end
-    end
-    for (int b = 0; b < 8; b++) begin
-      for (int r = 0; r < 2; r++) begin
-        port_bit[b][r] = port_address[b][r] >= 8'd64 && visited[b][8'(port_address[b][r] - 8'd64)];
-      end
-    end
-    for (int k = 0; k < 14; k++) begin
-      visited_lane[k] = port_bit[child_bank[k]][rank[k]];
-    end
-  end
-
-  // next step of the depth-first walk
-  logic [13:0] open;
-  logic [13:0] pick_small;
-  logic [13:0] pick_big;
-  logic [3:0]  small_index;
-  logic [3:0]  big_index;
-  logic        hand;
-  logic        push;
-  logic        pop;
-  logic        emit;
-  logic        go;
-  state_t      small_state;
-  state_t      push_state;
-  state_t      emit_state;
-  logic [1:0]  fifo_count;
-
-  always_comb begin
-    open       = walked & ~visited_lane;
-    pick_small = '0;
-    pick_big   = '0;
-    small_index = '0;
-    big_index   = '0;
-    for (int k = 13; k >= 0; k--) begin
-      if (open[k] && small_lane[k]) begin
-        pick_small  = 14'd1 << k;
-        small_index = 4'(k);
-      end
-      if (open[k] && !small_lane[k]) begin
-        pick_big  = 14'd1 << k;
-        big_index = 4'(k);
-      end
-    end
-
-    // a finished top leaves while its parent pushes; an open top hands over a 16x8 or 8x16 and pushes
-    pop  = top_finished || open == '0;
-    hand = !top_finished && pick_small != '0;
-    push = (!top_finished || depth >= 3'd2) && pick_big != '0;
-    emit = pop || hand;
-
-    small_state = describe(child_x[small_index], child_y[small_index], child_log_width[small_index],
-                           child_log_height[small_index], child_quad[small_index], walk_config.early_term, limit, flat_map);
-    if (phase == SETUP) begin
-      push_state = describe(4'd0, 4'd0, 3'd7, 3'd7, 1'b1, walk_config.early_term, limit, flat_map);
-    end else begin
-      push_state = describe(child_x[big_index], child_y[big_index], child_log_width[big_index],
-                            child_log_height[big_index], child_quad[big_index], walk_config.early_term, limit, flat_map);
-    end
-    emit_state = pop ? top : small_state;
-
-    // a state leaves only after every 8x8 inside it has been written
-    go = phase == WALK && depth != 3'd0 && fifo_count != 2'(FIFO_DEPTH)
-         && (!emit || leaf_count > 9'(last_leaf(emit_state.x, emit_state.y, emit_state.log_width, emit_state.log_height)));
-  end
-
-  logic start_walk;
-
+  // a state leaves only after every 8x8 inside it has been written
   assign start_walk = phase == SETUP && !walk_start && walk_ready;
+  assign go         = phase == WALK && head_valid && fifo_count != 2'(FIFO_DEPTH) && leaf_count > 9'(head.last_leaf);
+  assign take       = count != '0 && (!head_valid || go);
+  assign remaining  = take ? rest : mask;
+  assign last       = count == '0 && step == LAST_STEP;
 
-  logic [STACK_DEPTH-1:0] stack_load;
-  logic [STACK_DEPTH-1:0] stack_clk;
-  logic [2:0]             push_level;
+  // the step advances when its map runs empty; the map is counted ahead because go comes late in the cycle
+  assign advance = step != LAST_STEP && (count == '0 || (count == 5'd1 && (!head_valid || go)));
 
-  always_comb begin
-    push_level = pop ? depth - 3'd1 : depth;
-    if (start_walk) begin
-      push_level = 3'd0;
-    end
-    stack_load = '0;
-    if (start_walk || (go && push)) begin
-      stack_load[push_level] = 1'b1;
+  logic head_clk;
+  logic mask_clk;
+  logic next_clk;
+
+  clock_gate u_head_gate (.clk(clk), .enable(take), .scan_en(scan_en), .gated_clk(head_clk));
+  clock_gate u_mask_gate (.clk(clk), .enable(rst || walk_start || take || advance), .scan_en(scan_en),
+                          .gated_clk(mask_clk));
+  clock_gate u_next_gate (.clk(clk), .enable(walk_start || advance), .scan_en(scan_en), .gated_clk(next_clk));
+
+  always_ff @(posedge head_clk) begin
+    head <= picked;
+  end
+
+  // a walk starts two steps early, so the maps of steps 0 and 1 are fetched first
+  always_ff @(posedge mask_clk) begin
+    if (rst) begin
+      mask  <= '0;
+      count <= '0;
+      step  <= LAST_STEP;
+      ahead <= '0;
+    end else if (walk_start) begin
+      mask  <= '0;
+      count <= '0;
+      step  <= 9'h1fe;
+      ahead <= '0;
+    end else if (advance) begin
+      mask  <= next_mask;
+      count <= next_count;
+      step  <= step + 9'd1;
+      ahead <= ahead + 9'd1;
+    end else begin
+      mask  <= remaining;
+      count <= count - 5'(take);
     end
   end
 
-  for (genvar e = 0; e < STACK_DEPTH; e++) begin : level
-    clock_gate u_gate (.clk(clk), .enable(stack_load[e]), .scan_en(scan_en), .gated_clk(stack_clk[e]));
-
-    state_t value;
-
-    always_ff @(posedge stack_clk[e]) begin
-      value <= push_state;
+  always_ff @(posedge next_clk) begin
+    if (walk_start) begin
+      next_mask <= '0;
+    end else begin
+      next_mask <= ahead_mask;
     end
-
-    assign stack_state[e] = value;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      depth          <= '0;
-      stack_finished <= '0;
-    end else if (start_walk) begin
-      depth             <= 3'd1;
-      stack_finished[0] <= 1'b0;
+      head_valid <= 1'b0;
+    end else if (walk_start) begin
+      head_valid <= 1'b0;
+    end else if (take) begin
+      head_valid <= 1'b1;
     end else if (go) begin
-      if (top_finished) begin
-        // the parent is finished once nothing but the pushed child is left open
-        if (depth >= 3'd2) begin
-          stack_finished[depth - 3'd2] <= (open & ~pick_big) == '0;
-        end
-        if (push) begin
-          stack_finished[depth - 3'd1] <= 1'b0;
-        end else begin
-          depth <= depth - 3'd1;
-        end
-      end else if (pop) begin
-        depth <= depth - 3'd1;
-      end else begin
-        stack_finished[depth - 3'd1] <= (open & ~pick_small & ~pick_big) == '0;
-        if (push) begin
-          stack_finished[depth] <= 1'b0;
-          depth <= depth + 3'd1;
-        end
-      end
+      head_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_start) begin
-      for (int b = 0; b < 8; b++) begin
-        visited[b] <= '0;
-      end
-    end else if (go) begin
-      if (hand) begin
-        visited[child_bank[small_index]][8'(child_address[small_index] - 8'd64)] <= 1'b1;
-      end
-      if (push) begin
-        visited[child_bank[big_index]][8'(child_address[big_index] - 8'd64)] <= 1'b1;
-      end
-    end
-  end
+  assign emit_state = describe(head.x, head.y, head.log_width, head.log_height, head.quad, walk_config.early_term,
+                               limit, flat_map);
 
   // output queue toward the evaluator
   state_t                fifo_state [FIFO_DEPTH];
@@ -392,7 +347,7 @@ module tree_walker
   logic                  fifo_write;
   logic                  fifo_read;
 
-  assign fifo_write = go && emit;
+  assign fifo_write = go;
   assign fifo_read  = state_valid && state_ready;
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : queue
@@ -458,7 +413,7 @@ module tree_walker
           end
         end
         WALK: begin
-          if (go && pop && depth == 3'd1) begin
+          if (go && last) begin
             phase <= FINISH;
           end
         end
@@ -482,15 +437,13 @@ module tree_walker
 
   // checks
   always_ff @(posedge clk) begin
-    if (!rst && go && push) begin
-      assert (child_address[big_index] >= 8'd64)
-      else $error("tree_walker: pushed state at address %0d", child_address[big_index]);
-      assert (push_level < 3'(STACK_DEPTH))
-      else $error("tree_walker: stack overflow");
+    if (!rst && go) begin
+      assert (emit_state.log_width != 3'd3 || emit_state.log_height != 3'd3)
+      else $error("tree_walker: 8x8 state in the walk order");
     end
-    if (!rst && go && hand) begin
-      assert (child_address[small_index] >= 8'd64)
-      else $error("tree_walker: handed state at address %0d", child_address[small_index]);
+    if (!rst && fifo_write) begin
+      assert (fifo_count != 2'(FIFO_DEPTH) || fifo_read)
+      else $error("tree_walker: state queue overflow");
     end
   end
 

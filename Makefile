@@ -1,0 +1,123 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN      ?= arno_sda
+DESIGN_JSON ?= design.json
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+OPENROAD    ?= openroad
+
+# outline width in um; the height and every other floorplan size follow from it
+ARNO_WIDTH ?= 217
+
+BUILD := build/$(DESIGN)
+STAMP := $(BUILD)/stamps
+LOGS  := $(BUILD)/logs
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# the platform overwrites DONT_USE_CELLS, so the whole list goes on the command line
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export FLOW_HOME NUM_CORES ARNO_WIDTH DONT_USE_CELLS
+export BUILD_DIR := $(BUILD)
+
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+
+# stamp files hold a hash of a stage's inputs and settings, and are rewritten only when that hash changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ for file in $(1); do test -f "$$file" || { echo "missing input $$file" >&2; exit 1; }; sha256sum "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# once flow/scan_insert.tcl is tracked, a checkout without it is an error
+SCAN_TCL := $(wildcard flow/scan_insert.tcl)
+export SCAN_REQUIRED := $(if $(shell git ls-files flow/scan_insert.tcl 2>/dev/null),1,0)
+FLOW_TCL := flow/kit.tcl flow/outline.tcl
+.PHONY: FORCE
+
+.PHONY: synth floorplan place image clean-flow
+
+# synthesis
+ORFS_WORK := $(CURDIR)/build/flow/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	PROJECT_DIR=$(CURDIR) RTL_FILES='$(RTL_FILES)' NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+synth: $(BUILD)/1_synth.v
+
+$(STAMP)/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files listed in $(DESIGN_JSON)" >&2; exit 1; }
+	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS))
+
+$(BUILD)/1_synth.v: $(STAMP)/synth
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	mkdir -p $(BUILD)/reports
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# floorplan: outline, macros, pins, taps and power grid
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMP)/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(BUILD)/1_synth.v constraints/func.sdc $(FLOW_TCL) flow/floorplan.tcl flow/taps.tcl flow/pdn.tcl $(SCAN_TCL),$(ARNO_WIDTH) $(DONT_USE_CELLS))
+
+$(BUILD)/2_floorplan.odb: $(STAMP)/floorplan
+	mkdir -p $(LOGS) $(BUILD)/reports
+	$(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+	$(OPENROAD_RUN) flow/taps.tcl 2>&1 | tee $(LOGS)/2_2_taps.log
+	$(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
+	cp $(BUILD)/2_3_pdn.odb $@
+
+# placement, then the checks that stop CI
+place: $(BUILD)/3_place.odb
+
+$(STAMP)/place: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb constraints/func.sdc $(FLOW_TCL) flow/place.tcl flow/vt_share.tcl flow/check_place.tcl $(SCAN_TCL),$(DONT_USE_CELLS))
+
+$(BUILD)/3_place.odb: $(STAMP)/place
+	mkdir -p $(LOGS) $(BUILD)/reports
+	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	tclsh flow/check_place.tcl $(LOGS)/3_place.log $(BUILD)/reports
+	cp $(BUILD)/3_3_place_dp.odb $@
+
+# layout picture of the placed design
+image: $(BUILD)/3_place.png
+
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl flow/image.py
+	$(OPENROAD_RUN) flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+
+clean-flow:
+	rm -rf build/flow/orfs $(STAMP)
+	rm -f $(BUILD)/[123]_* $(BUILD)/bumps.tsv $(LOGS)/[123]_* $(LOGS)/image* $(BUILD)/reports/[123]_*
+
+# reference model and bank map
+.PHONY: model-check bench check-floorplan scan-sim four-state bumps
+
+model-check:
+	python3 model/check_bank_map.py
+	python3 model/test_walk_order.py
+	python3 model/cycle_model.py
+
+# sign-off of sources and bench, on its own out folder
+bench:
+	signoff run signoff/arno_sda.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff_bench
+
+# placed database against the floorplan and scan targets
+check-floorplan: $(BUILD)/3_place.odb
+	scripts/check_floorplan $(BUILD)/3_place.odb
+
+scan-sim: $(BUILD)/3_place.odb
+	scripts/scan_shift_sim $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt
+
+four-state: $(BUILD)/1_synth.v
+	scripts/four_state_sim $(BUILD)/1_synth.v
+
+# bump feed points for sign-off, from the outline
+bumps:
+	python3 scripts/bumps.py --width $(ARNO_WIDTH)
