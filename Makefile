@@ -9,7 +9,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 
 # outline width in um; the height and every other floorplan size follow from it
-ARNO_WIDTH ?= 217
+ARNO_WIDTH ?= 280
 
 BUILD := build/$(DESIGN)
 STAMP := $(BUILD)/stamps

@@ -33,3 +33,21 @@ Each run that decided something has a record beside this table. Timing is at SS 
      - 
      - 19,296
      - ``trial_synthesis.rst``
+   * - place-1
+     - placement, W = 280 um
+     - -1,757
+     - -3,496
+     - 
+     - 
+     - 
+     - 25,156
+     - ``placement.rst``
+   * - place-2
+     - placement, W = 280 um
+     - -3.0
+     - -0.013
+     - 
+     - 
+     - 
+     - 14,730
+     - ``placement.rst``

@@ -52,3 +52,42 @@ reason = "request fields and read data are held while the synchronized level is 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock domains"
+
+# scan ports are free in functional mode, since scan_en holds the chains out of every functional path; they keep 100 ps
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# clock, reset and test inputs carry no budget, only the port environment
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+# shift mode: the tester's budget of 2 ns on every port at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

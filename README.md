@@ -2,34 +2,40 @@
 
 Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder core. It takes 8x8 original blocks and their motion candidates from motion estimation, keeps the cheapest candidate of each 8x8 by its Hadamard cost, reduces each 8x8 to a statistics word, and walks each 128x128 CTU's split tree depth first to choose its quad, binary and ternary splits. The chosen tree leaves on a 64-bit stream to mode decision. The block is one flat hardened level, `arno_sda`, in ASAP7 at 1.06 GHz, with two statistics SRAMs and eight cost banks in an L-shaped outline.
 
-The layout picture appears here once the placed database exists (`make picture`).
+![Placed design at W = 280 um: the west arm holds the two statistics memories and the two rows of cost banks, the south arm and the inside corner the input registers and lanes](doc/images/placement.png)
+
+The picture shows the placed database of run place-2 (`make image`); the light area at the inside corner is the partial placement blockage.
 
 ## Targets and results
 
+Figures come from the runs named; `runs/runs.rst` lists them.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 943 ps at SS 0.63 V 100 C, 5% OCV | not yet measured | |
-| hold | SS and FF | not yet measured | |
-| throughput | at most 8,400 / LANES cycles per eight-candidate CTU | not yet measured | |
-| walk and emission | at most 2,700 cycles per CTU | not yet measured | |
-| parent record after last child | at most 6 cycles without contention | not yet measured | |
-| instances | about 50,000 | not yet measured | |
-| utilization | 54% of the L at RTL freeze | not yet measured | |
-| SLVT share | at most 28% of instances | not yet measured | |
+| core clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | placed WNS -3.0 ps, TNS -13.2 ps, ideal clocks | place-2 |
+| hold | SS and FF | not yet measured (no clock tree) | |
+| throughput | at most 8,400 / LANES cycles per eight-candidate CTU | 4,096 cycles at LANES = 2 (8,192 lane-cycles) | bench `test=workload` |
+| walk and emission | at most 2,700 cycles per CTU | 1,703 for a noise CTU (RTL), 2,415 for a 511-code tree (model) | `model/cycle_model.py`, back-end unit bench |
+| parent record after last child | at most 6 cycles without contention | held by an RTL assertion in every bench run | bench |
+| instances | about 50,000 | 110,866 placed standard cells | place-2 |
+| utilization | 54% of the L at RTL freeze | 50.8% of the L at the trial width of 280 um | place-2, `scripts/check_floorplan` |
+| SLVT share | at most 28% of instances | 11.5% (12,782 of 110,866) | place-2 |
 | static IR drop | at most 2.4% per rail at workload power | not yet measured | |
-| routing layers | signals M1 to M7, M8 and M9 power only | not yet measured | |
+| routing layers | signals M1 to M7, M8 and M9 power only | flow settings hold signals to M2 to M7 | `scripts/check_floorplan` |
 
-The design is not signed off. Open items stand in `signoff/pending`.
+The design is not signed off. It is placed but not yet through clock tree, routing and GDS, and RTL freeze has not been declared, so the outline is still a trial. Open items stand in `signoff/pending`.
 
 ## Building
 
-Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the sign-off command `signoff`, which the project needs for every verdict.
+Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the sign-off command `signoff`, which the project needs for every verdict. Regenerating the bank map (`model/bank_map.py`) needs the PyPI package python-sat; its check needs only Python and Icarus Verilog.
 
 | command | result |
 |---|---|
 | `make synth` | synthesized netlist in `build/arno_sda/` |
 | `make floorplan` | floorplan with macros, pins, taps and power grid |
 | `make place` | scan insertion and placement |
+| `make image` | picture of the placed design |
+| `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/arno_sda.toml` and the project's own scripts |
 
