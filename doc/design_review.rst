@@ -31,7 +31,7 @@ The plan was checked against the requirements by working concrete cases through 
      - A header that carried the code count forced a second pass over up to 511 codes, since the count is known only at the end of the pre-order read.
      - medium
      - The header holds the CTU number and the root cost. The final beat is filled with the end code 7 and marked by ``tree_last``.
-     - ``test=format``: the longest reachable tree and a one-code tree
+     - ``test=tree_format``: the longest reachable tree and a one-code tree
    * - R5
      - The walk budget left out the depth-first generator: 1,898 states need 3,284 to 3,796 stack operations at one a cycle, so with emission the walker set the rate near 4,300 cycles per CTU at two lanes.
      - high
@@ -56,17 +56,17 @@ The plan was checked against the requirements by working concrete cases through 
      - A reset of the ``clk`` domain alone in mid-traffic paired originals with the wrong candidates for good, since nothing marked a CTU start.
      - high
      - Both streams mark the CTU start (``orig_first``, ``pred_first``). After a reset the block discards beats until it sees them, and a cut tree is followed by a header.
-     - ``test=reset_clk``
+     - ``test=rst_stream``
    * - R10
      - Synchronous-reset registers alone could not stop a handshake in time: with ``rst_n`` falling just before an edge, ``orig_ready`` and ``tree_valid`` were still 1 and a transfer completed into logic being cleared. From a random start, a stale acknowledge could complete a request that the ``clk`` domain never served.
      - high
      - The reset synchronizer's register gates every valid, ready and acknowledge output of its domain. The register side of the port raises a request only when the returned acknowledge is low. Minimum reset lengths are given in cycles of a running clock.
-     - ``test=reset_phase``, ``test=reset_both``; four-state netlist simulation
+     - ``test=reset_phase``, ``test=both_resets``; four-state netlist simulation
    * - R11
      - After a ``clk`` reset that came between ``orig_first`` of CTU n+1 and ``pred_first`` of n+1, the block discarded originals until ``orig_first`` of n+2 but took ``pred_first`` of n+1, so every later CTU paired the wrong candidates.
      - high
      - Both streams carry the CTU's 8-bit tag (``orig_ctu``, ``pred_ctu``). After a reset, candidates wait until the first original's tag is known and are discarded until ``pred_first`` arrives with that tag.
-     - ``test=reset_clk``, case with the original stream already in CTU n+1
+     - ``test=rst_stream``, case with the original stream already in CTU n+1
    * - R12
      - A reset gate driven straight from the asynchronous reset could drop ``orig_ready`` or ``tree_valid`` just before a clock edge, inside the neighbours' setup window, and corrupt their state although they were not reset. Static timing did not see it, since a maximum delay bounds the path but not its arrival against the clock.
      - high

@@ -161,7 +161,7 @@ After a reset of the ``clk`` domain the block does not know where either stream 
 1. Originals are taken and discarded until one with ``orig_first`` = 1. That original is kept as original 0 of a new CTU, and its ``orig_ctu`` becomes the expected tag.
 2. ``pred_ready`` stays 0 until the expected tag is known. Candidates are then taken and discarded until one with ``pred_first`` = 1 and ``pred_ctu`` equal to the expected tag, which is kept as candidate 0 of original 0.
 
-In running operation too, a CTU's first candidate is taken only after that CTU's original 0. Both streams therefore restart at the same CTU, even when the candidate stream was behind or ahead of the original stream when the reset came. In running operation, after alignment, originals are counted 256 to a CTU and candidate groups are counted one per original. A mark in an unexpected place (``orig_first`` on a beat other than original 0, its absence on original 0, the same for ``pred_first``, or a ``pred_ctu`` on a first candidate that differs from the tag of the CTU's original 0) sets ``STATUS.STREAM_ERROR``. The beat is then processed by its position in the count, so the block never drops or inserts a beat once aligned.
+Realignment needs the candidate stream not to have passed the first candidate of the CTU to which the originals realign; motion estimation sends a CTU's candidates after its originals, so this holds. In running operation too, a CTU's first candidate is taken only after that CTU's original 0. Both streams therefore restart at the same CTU, even when the candidate stream was behind or ahead of the original stream when the reset came. In running operation, after alignment, originals are counted 256 to a CTU and candidate groups are counted one per original. A mark in an unexpected place (``orig_first`` on a beat other than original 0, its absence on original 0, the same for ``pred_first``, or a ``pred_ctu`` on a first candidate that differs from the tag of the CTU's original 0) sets ``STATUS.STREAM_ERROR``. The beat is then processed by its position in the count, so the block never drops or inserts a beat once aligned.
 
 Split-tree stream
 -----------------

@@ -302,15 +302,19 @@ The self-checking testbench ``tb/arno_sda_tb.sv`` was written from this specific
      - early termination on: the bar CTU, a quadrant-step 8x8 and half-flat CTUs
    * - ``test=registers``
      - every register, writes during a CTU, depth-limit sets
-   * - ``test=format``
+   * - ``test=tree_format``
      - the longest reachable tree and a one-code tree
-   * - ``test=reset_clk``
+   * - ``test=rst_stream``
      - ``rst_n`` alone in mid-traffic, with the sources carrying on, including a reset between the two streams' CTU starts
-   * - ``test=reset_cfg``
+   * - ``test=cfg_reset``
      - ``cfg_rst_n`` alone in every phase of a request
    * - ``test=reset_phase``
      - each reset at random phases of a transfer, at its minimum length in each cycle of a register transfer, and an access in the first cycle after each reset
-   * - ``test=reset_both``
+   * - ``test=both_resets``
      - both resets together from a random start state
+   * - ``test=early_term``
+     - early termination on with noise, each CTU also sent with it off; both trees are checked
+   * - ``test=saturation``
+     - extreme lambda and rates, costs at 2^24 - 1
 
 The project's own scripts cover what the ``signoff`` command does not: a scan shift simulation through every chain, a four-state Icarus simulation of the netlist in which no control output is unknown after reset, the SLVT share of instances, the floorplan and scan targets of the placed database, and the clock tree's insertion delay and skew.

@@ -25,6 +25,17 @@ Figures come from the runs named; `runs/runs.rst` lists them.
 
 The design is not signed off. It is placed but not yet through clock tree, routing and GDS, and RTL freeze has not been declared, so the outline is still a trial. Open items stand in `signoff/pending`.
 
+## Open points
+
+- Timing is placed only. Clock tree, routing, GDS, hold, IR drop and the whole `signoff run` are the next stage of work, and the outline is fixed only at RTL freeze.
+- The instance count is about 2.2 times the estimate of 50,000. The evaluator (about 31,000 cells) and the statistics lanes and `stats_pack` are the largest units.
+- At W = 280 um the cost banks lie 77 to 83 um from the middle of the west arm, against about 60 um in the plan.
+- The parent-record bound of six cycles rests on the walker's shape-delay table, which was found by trial, and on the RTL assertion that checks it in every bench run; it is not proved.
+- Early termination no longer shortens the walk, since the walker sends every state; it changes only the options compared.
+- Mutation survivors that no port test can separate: a repeated access inside one open register request (`register_port`), a lost reset of the feeder's unit valid bits that acts only below the minimum reset length (`sample_input`), a slot marked full up to five cycles before its flat map (`stats_pack`), a reset value of the walker's step counter that acts only while idle, and extra child reads of a 2- or 3-way split in `tree_output` that land on real children.
+- Assertions in `sample_input` fire at time 0 when a hand build starts from random register values (`+verilator+rand+reset+2`) before the reset has acted; the sign-off command's own build passes that run.
+- In shift mode OpenSTA leaves the registers behind the clock gates untimed when `scan_en` is 1 (seen on a small stand-in design); shift timing still needs a treatment after the clock tree.
+
 ## Building
 
 Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the sign-off command `signoff`, which the project needs for every verdict. Regenerating the bank map (`model/bank_map.py`) needs the PyPI package python-sat; its check needs only Python and Icarus Verilog.
