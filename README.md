@@ -50,7 +50,7 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make model-check` | bank map check and walk-order test of the reference model |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/arno_sda.toml` and the project's own scripts |
 
-`build/` holds every result and is not committed. `.ci/run` is the landing check: `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan targets.
+`build/` holds every result and is not committed. `.ci/run` is the landing check: the model checks, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan targets. On a clean clone it took about 21 minutes (model 29 s, sign-off of sources 215 s, flow 880 s, early sign-off 101 s, floorplan targets 4 s) and placed the same database as place-2 (WNS -3.0 ps, 110,866 cells), since every tool runs at a fixed thread count.
 
 ## Documents
 
