@@ -9,7 +9,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 
 # outline width in um; the height and every other floorplan size follow from it
-ARNO_WIDTH ?= 280
+ARNO_WIDTH ?= 269
 
 BUILD := build/$(DESIGN)
 STAMP := $(BUILD)/stamps
@@ -38,7 +38,7 @@ export SCAN_REQUIRED := $(if $(shell git ls-files flow/scan_insert.tcl 2>/dev/nu
 FLOW_TCL := flow/kit.tcl flow/outline.tcl
 .PHONY: FORCE
 
-.PHONY: synth floorplan place image clean-flow
+.PHONY: synth floorplan place cts grt route final gds image clean-flow
 
 # synthesis
 ORFS_WORK := $(CURDIR)/build/flow/orfs
@@ -86,6 +86,62 @@ $(BUILD)/3_place.odb: $(STAMP)/place
 	tclsh flow/check_place.tcl $(LOGS)/3_place.log $(BUILD)/reports
 	cp $(BUILD)/3_3_place_dp.odb $@
 
+# clock tree, with the port budgets read again against it and repair at both corners
+cts: $(BUILD)/4_cts.odb
+
+STAGE_TCL := $(FLOW_TCL) flow/reports.tcl flow/vt_share.tcl
+
+$(STAMP)/cts: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb constraints/func.sdc $(STAGE_TCL) flow/cts.tcl,$(DONT_USE_CELLS))
+
+$(BUILD)/4_cts.odb: $(STAMP)/cts
+	mkdir -p $(LOGS) $(BUILD)/reports
+	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# global route, which stops on any overflow, then repair on the routed estimates
+grt: $(BUILD)/5_1_grt.odb
+
+$(STAMP)/grt: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/global_route.tcl,$(DONT_USE_CELLS))
+
+$(BUILD)/5_1_grt.odb: $(STAMP)/grt
+	$(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+# detailed route
+route: $(BUILD)/5_2_route.odb
+
+$(STAMP)/route: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.odb constraints/func.sdc $(STAGE_TCL) flow/detail_route.tcl,)
+
+$(BUILD)/5_2_route.odb: $(STAMP)/route
+	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# fill, final database and DEF
+final: $(BUILD)/6_final.odb
+
+$(STAMP)/final: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/finish.tcl,)
+
+$(BUILD)/6_final.odb: $(STAMP)/final
+	$(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# GDS streamed by KLayout from the DEF and the cells' layouts; the fakerams have no layout and stay empty
+PYTHON_EXE ?= /opt/eda/bin/python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
 # layout picture of the placed design
 image: $(BUILD)/3_place.png
 
@@ -94,7 +150,7 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl flow/image.py
 
 clean-flow:
 	rm -rf build/flow/orfs $(STAMP)
-	rm -f $(BUILD)/[123]_* $(BUILD)/bumps.tsv $(LOGS)/[123]_* $(LOGS)/image* $(BUILD)/reports/[123]_*
+	rm -f $(BUILD)/[123456]_* $(BUILD)/bumps.tsv $(BUILD)/klayout.lyt $(LOGS)/[123456]_* $(LOGS)/image* $(BUILD)/reports/[123456]_*
 
 # reference model and bank map
 .PHONY: model-check bench check-floorplan scan-sim four-state bumps

@@ -6,6 +6,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# clock pins: ASAP7's clock slew limit of 60 ps, held at every corner, so that the tree is built to it at the slow one
+set_max_transition 60 -clock_path [all_clocks]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -27,6 +29,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the clocks arrive from the core's clock tree, on the strongest driver that the port limits allow
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

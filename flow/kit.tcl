@@ -16,20 +16,30 @@ proc read_kit {} {
     read_libraries
 }
 
-# slow corner only: placement repairs setup, hold waits for the clock tree
-proc read_libraries {} {
+# Liberty by corner. Placement reads the slow corner only; from the clock tree on, the slow corner repairs setup
+# and the fast one hold. The SRAMs have one view, which serves both corners, with the SDC's wider derate.
+proc read_libraries {{corners {slow}}} {
     global platform srams
-    foreach vt {LVT RVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-            if {[llength $found] != 1} {
-                error "expected one $group $vt SS library, found [llength $found]"
-            }
-            read_liberty [lindex $found 0]
-        }
+    set tags {slow SS fast FF typical TT}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach sram $srams {
-        read_liberty $platform/lib/NLDM/$sram.lib
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set tag [dict get $tags $corner]
+        foreach vt {LVT RVT SLVT} {
+            # the dates of the platform's own library lists; one later SIMPLE RVT FF file stands beside them
+            foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+                set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*]
+                if {[llength $found] != 1} {
+                    error "expected one $group $vt $tag library, found [llength $found]"
+                }
+                read_liberty {*}$option [lindex $found 0]
+            }
+        }
+        foreach sram $srams {
+            read_liberty {*}$option $platform/lib/NLDM/$sram.lib
+        }
     }
 }
 
@@ -42,8 +52,11 @@ proc set_kit_rules {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc load_stage {odb} {
-    read_libraries
+# after the clock tree the SDC's port budgets count from the registers' mean clock arrival
+proc load_stage {odb {corners {slow}} {tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    set ::corners $corners
+    read_libraries $corners
     read_db $odb
     read_constraints
     set_kit_rules

@@ -1,5 +1,7 @@
 include = ["signoff/arno_sda.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
+# 113,000 cells: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/arno_sda/1_synth.v"
@@ -40,13 +42,18 @@ reason = "each reset enters its own two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_level", "u_register_file.ack_level"]
+from = ["u_register_port.request", "u_register_file.acknowledge"]
 reason = "request and acknowledge levels of the four-phase register handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.held_*", "u_register_file.read_hold*"]
+from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data", "u_register_file.read_data"]
 reason = "request fields and read data are held while the synchronized level is up"
+
+[[allow]]
+what = "constant_output"
+names = ["tree_data[63]"]
+reason = "bit 63 of every tree beat is 0 by the beat format, in header and code beats alike"
 
 [[allow]]
 what = "latch"
@@ -62,14 +69,14 @@ output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# clock, reset and test inputs carry no budget, only the port environment
+# clock, reset and test inputs carry no budget, only the port environment; the clocks come from the core's tree
 [[timing.port]]
 name = "clk"
-driver = "BUFx2_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_clk"
-driver = "BUFx2_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"

@@ -1,0 +1,135 @@
+# clock tree: one tree for clk from its south pin and one for cfg_clk, the SRAM clock pins hung on the
+# register tree afterwards, then the port budgets read again against the built tree and timing repaired
+source flow/kit.tcl
+source flow/vt_share.tcl
+source flow/reports.tcl
+load_stage $build/3_place.odb {slow fast}
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# the platform's clock wire estimate (51 ohm/um) is for M1 to M3; the tree is routed on M4 to M7
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M3
+
+# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the registers. Their clock
+# pins leave the net here and come back below, one buffer level down from the leaf nearest each SRAM.
+set srams_clocked {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} { error "[$inst getName] has no clock net" }
+    lappend srams_clocked [list $inst [$net getName]]
+    $pin disconnect
+}
+puts "clock tree: [llength $srams_clocked] SRAM clock pins held off the tree"
+
+repair_clock_inverters
+
+# ASAP7's clock pin slew limit is 60 ps; the SDC sets it on the clock path, and the builder sizes to it at the
+# slow corner. Clusters of at most 20 sinks within 20 um keep each leaf net short.
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 20 \
+    -repair_clock_nets
+
+# each SRAM clock pin gets a buffer of its own, fed from the net that feeds the nearest leaf buffer of the
+# ungated register tree, so that it sees as many buffer stages as those registers
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc ungated_root {net} {
+    while {![llength [$net getBTerms]]} {
+        set inst [net_driver $net]
+        if {$inst eq "" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+set register_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    }
+    if {$registers == 0} continue
+    set root [ungated_root $net]
+    if {$root ne ""} { lappend register_leaves [list $inst $root] }
+}
+puts "clock tree: [llength $register_leaves] leaf buffers drive ungated registers"
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach entry $srams_clocked {
+    lassign $entry inst root_name
+    lassign [centre [[$inst findITerm clk] getBBox]] px py
+    set best ""
+    set best_distance 1e18
+    foreach leaf $register_leaves {
+        lassign $leaf candidate root
+        if {$root ne $root_name} continue
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no leaf buffer of $root_name found for [$inst getName]" }
+    set feed [[$best findITerm A] getNet]
+    set name "sram_clkbuf_[string map {\\ {} [ _ ] _ . _} [$inst getName]]"
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    # beside the pin, outside the macro: the pins are on the macro's west edge
+    set macro_box [$inst getBBox]
+    $buffer setLocation [expr {[$macro_box xMin] - 2000}] [expr {$py - $py % 270}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s on %s from %s, %.1f um away" [$inst getName] $name [$best getName] \
+        [expr {$best_distance / 1000.0}]]
+}
+
+# the port budgets count from the built tree from here on
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+save_stage 4_1_tree
+if {[catch {report_stage 4_1_tree.rpt} message]} { puts $::errorInfo; error $message }
+
+# electrical repair, then setup, then hold at the fast corner with 5 ps to spare
+repair_design
+repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+set before [vt_share]
+set swapped [cap_slvt_share 0.26]
+puts [format "SLVT share %.1f%%, %d cells swapped to LVT, now %.1f%%" [expr {100 * $before}] $swapped [expr {100 * [vt_share]}]]
+
+global_connect
+save_stage 4_cts
+
+estimate_parasitics -placement
+report_stage 4_summary.rpt
+report_stage_paths 4

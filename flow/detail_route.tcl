@@ -1,0 +1,25 @@
+# detailed route along the global route's guides, on M2 to M7
+source flow/kit.tcl
+source flow/vt_share.tcl
+source flow/reports.tcl
+load_stage $build/5_1_grt.odb {slow fast} 1
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+if {![grt::have_routes]} { error "5_1_grt.odb holds no global route" }
+
+# the seed is fixed so that a run at the same thread count repeats
+detailed_route \
+    -output_drc $reports/5_2_route_drc.rpt \
+    -output_maze $build/5_2_maze.log \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -droute_end_iter 64 \
+    -or_seed 42 \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, so there is nothing to repair
+check_antennas -report_file $reports/5_2_antennas.rpt
+save_stage 5_2_route

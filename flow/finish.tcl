@@ -1,0 +1,20 @@
+# fill every row gap, join the new cells to the grid, and write the final database and DEF
+source flow/kit.tcl
+source flow/vt_share.tcl
+source flow/reports.tcl
+load_stage $build/5_2_route.odb {slow fast} 1
+set reports $build/reports
+file mkdir $reports
+
+# plain fillers only: decap cells added after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# the database and DEF are written before any extraction, which would drop the router's patches
+save_stage 6_final
+write_def $build/6_final.def
+
+# a placement estimate only; sign-off extracts the routed wires
+estimate_parasitics -placement
+report_stage 6_summary.rpt
