@@ -142,6 +142,11 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
+# whole sign-off on the final layout, then the project's own checks of it
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v
+	scripts/run_signoff
+
 # layout picture of the placed design
 image: $(BUILD)/3_place.png
 

@@ -302,7 +302,7 @@ Registers 0x01 to 0x14 shape a CTU's result. Their values are copied into a conf
 Resets
 ------
 
-Each reset is asserted and released asynchronously at the port and passes through a two-flop synchronizer of its own clock in both directions. The domain's logic is therefore reset from the second or third rising edge of its clock after the port falls until the second or third rising edge after it rises. The synchronizer's register gates the domain's ready, valid and acknowledge outputs, so they fall right after the edge at which that register is set, and no edge at which the logic is in reset sees a transfer. A transfer at an earlier edge completes normally and is kept until the logic is reset. Both clocks must run during a reset.
+Each reset is asserted and released asynchronously at the port and passes through a two-flop synchronizer of its own clock in both directions. The domain's logic is therefore reset from the second or third rising edge of its clock after the port falls until the second or third rising edge after it rises. The synchronizer's register gates the domain's ready, valid and acknowledge outputs, so they fall right after the edge at which that register is set, and no edge at which the logic is in reset sees a transfer. A transfer at an earlier edge completes normally and is kept until the logic is reset. Both clocks must run during a reset. From power-up the outputs are undefined until the first reset has set that register.
 
 .. list-table::
    :header-rows: 1

@@ -250,7 +250,25 @@ The outline is an L: the box W x H with W = 1.5 H, less its northeast corner of 
 
     H = sqrt((A_cells + A_macros) / (0.54 x 1.2)),    W = 1.5 H
 
-The macros take 2 x 16.72 x 84 + 8 x 8.36 x 42 = 5,618 um^2. With the first estimate of 8,000 um^2 of cells after scan insertion this gives H = 145 um and W = 217 um. The outline is fixed at RTL freeze from the synthesized cell area after scan insertion.
+The macros take 2 x 16.72 x 84 + 8 x 8.36 x 42 = 5,618 um^2. With the first estimate of 8,000 um^2 of cells after scan insertion this gave H = 145 um and W = 217 um. At RTL freeze the synthesized netlist with its scan flops holds 109,408 cells of 15,204 um^2, so the L must hold 20,822 um^2 at 54%. After W is snapped to the 54 nm site and H to pairs of 270 nm rows, the outline is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - um
+   * - W
+     - 268.974
+   * - H
+     - 179.280
+   * - notch, from x and y
+     - 161.406, 89.640
+   * - box area
+     - 48,222 um^2
+   * - L area
+     - 38,579 um^2
+
+Cells and macros then fill 53.97% of the L.
 
 The data flow runs from the inside corner of the L to its west edge.
 
@@ -264,7 +282,7 @@ Originals enter on the notch's horizontal inner edge (0.4 W = 87 um) on M5, and 
 Power grid
 ----------
 
-The grid is fed only from the chip's bumps. They lie on a 40 um lattice whose origin is the box's lower-left corner, with VDD at (40 i, 40 j) for even i + j and VSS for odd i + j. Each bump is a 16 um square pad on its net's M9, and a bump serves the block only when its whole pad lies over the L. Bumps over the notch belong to the neighbour. At W = 217 um and H = 145 um this gives 11 bumps: 6 VDD and 5 VSS.
+The grid is fed only from the chip's bumps. They lie on a 40 um lattice whose origin is the box's lower-left corner, with VDD at (40 i, 40 j) for even i + j and VSS for odd i + j. Each bump is a 16 um square pad on its net's M9, and a bump serves the block only when its whole pad lies over the L. Bumps over the notch belong to the neighbour. The frozen outline gets 18 bumps, 9 VDD and 9 VSS.
 
 .. list-table::
    :header-rows: 1
@@ -272,13 +290,15 @@ The grid is fed only from the chip's bumps. They lie on a 40 um lattice whose or
    * - y (um)
      - bumps at x (um)
    * - 40
-     - 40 (VDD), 80 (VSS), 120 (VDD), 160 (VSS), 200 (VDD)
+     - 40 (VDD), 80 (VSS), 120 (VDD), 160 (VSS), 200 (VDD), 240 (VSS)
    * - 80
-     - 40 (VSS), 80 (VDD), 120 (VSS)
+     - 40 (VSS), 80 (VDD), 120 (VSS), 160 (VDD), 200 (VSS), 240 (VDD)
    * - 120
      - 40 (VDD), 80 (VSS), 120 (VDD)
+   * - 160
+     - 40 (VSS), 80 (VDD), 120 (VSS)
 
-The bumps at x = 120 um need W of at least 213 um (0.6 W >= 128 um for the pads at y = 80 and 120), so the outline at RTL freeze decides the bump count. For sign-off each bump is fed at a 5 x 5 array of points at 4 um spacing over its pad.
+The pads at y = 80 um end at 88 um, below the notch at 89.64 um, and those at x = 120 um end at 128 um, west of it at 161.4 um. For sign-off each bump is fed at a 5 x 5 array of points at 4 um spacing over its pad (``scripts/bumps.py`` writes them).
 
 M1 followpins and the lower straps feed the cells, M7 straps are kept sparse for signal routing, and M8 and M9 form a mesh designed from the bump positions so that every pad lands on straps of its own net. Static IR drop is judged at the typical corner on the sustained workload's power, with 2.5 mW added for each statistics memory and 1.0 mW for each cost bank, so IR figures that rest on those values are estimates. Static drop scales with current, so the limit of 3% at 1.25 times the peak workload's power is 2.4% at the workload's power. The first split of that budget is 1.2% in the bump mesh (M8, M9), 0.6% in M5 to M7 and 0.6% in the rails.
 
