@@ -34,6 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains, their ports and lockup latches are stitched into the placed database"
 
+# Synthesis names the bits of these two-dimensional registers by a flat index (slot_dep[0][31] for a row of
+# eight bits) and drops the bits whose input is constant once loaded (the zero-extended high bits of the
+# statistics fields), so the check cannot pair them by name. They are compared through what they feed.
+[[retimed]]
+registers = ["u_stats_pack.input_field", "u_stats_pack.partial", "u_stats_pack.pair_sum", "u_stats_pack.pair_carry", "u_stats_pack.slot_flat", "u_split_evaluator.slot_dep", "u_split_evaluator.slot_older", "u_split_evaluator.slot_wait", "u_split_evaluator.slot_urgent"]
+reason = "synthesis renames the bits of these two-dimensional registers by a flat index and drops those whose input is constant once loaded"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
