@@ -38,8 +38,9 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 20 \
     -repair_clock_nets
 
-# each SRAM clock pin gets a buffer of its own, fed from the net that feeds the nearest leaf buffer of the
-# ungated register tree, so that it sees as many buffer stages as those registers
+# Each SRAM clock pin gets two buffers of its own, fed from the net that feeds the nearest leaf buffer of the
+# ungated register tree. The first stands beside that leaf buffer and the second beside the SRAM's pins, so
+# neither sees a long input wire, and the SRAM is clocked about one buffer later than those registers.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -73,7 +74,19 @@ puts "clock tree: [llength $register_leaves] leaf buffers drive ungated register
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+proc add_clock_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x [expr {$y - $y % 270}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
 foreach entry $srams_clocked {
     lassign $entry inst root_name
     lassign [centre [[$inst findITerm clk] getBBox]] px py
@@ -90,20 +103,13 @@ foreach entry $srams_clocked {
         }
     }
     if {$best eq ""} { error "no leaf buffer of $root_name found for [$inst getName]" }
-    set feed [[$best findITerm A] getNet]
-    set name "sram_clkbuf_[string map {\\ {} [ _ ] _ . _} [$inst getName]]"
-    set buffer [odb::dbInst_create $block $sram_buffer $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
+    set suffix [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+    lassign [$best getLocation] lx ly
+    set trunk [add_clock_buffer $driver_master sram_clkdrv_$suffix [[$best findITerm A] getNet] $lx $ly]
     # beside the pin, outside the macro: the pins are on the macro's west edge
-    set macro_box [$inst getBBox]
-    $buffer setLocation [expr {[$macro_box xMin] - 2000}] [expr {$py - $py % 270}]
-    $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s on %s from %s, %.1f um away" [$inst getName] $name [$best getName] \
-        [expr {$best_distance / 1000.0}]]
+    set leaf [add_clock_buffer $buffer_master sram_clkbuf_$suffix $trunk [expr {[[$inst getBBox] xMin] - 2000}] $py]
+    [$inst findITerm clk] connect $leaf
+    puts [format "clock tree: %s from %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # the port budgets count from the built tree from here on
@@ -114,11 +120,12 @@ detailed_placement
 estimate_parasitics -placement
 
 save_stage 4_1_tree
-if {[catch {report_stage 4_1_tree.rpt} message]} { puts $::errorInfo; error $message }
+report_stage 4_1_tree.rpt
 
-# electrical repair, then setup, then hold at the fast corner with 5 ps to spare
+# electrical repair, then setup, then hold at the fast corner with 5 ps to spare. Setup repair covers the
+# worst fifth of the failing endpoints here; global route repairs again on the routed wires.
 repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 20 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose

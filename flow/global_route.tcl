@@ -22,7 +22,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 20 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
 set before [vt_share]
 set swapped [cap_slvt_share 0.26]
