@@ -69,9 +69,9 @@ $(STAMP)/floorplan: $(BUILD)/1_synth.v FORCE
 
 $(BUILD)/2_floorplan.odb: $(STAMP)/floorplan
 	mkdir -p $(LOGS) $(BUILD)/reports
-	$(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
-	$(OPENROAD_RUN) flow/taps.tcl 2>&1 | tee $(LOGS)/2_2_taps.log
-	$(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
+	STAGE=floorplan $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+	STAGE=taps $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/2_2_taps.log
+	STAGE=pdn $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 	cp $(BUILD)/2_3_pdn.odb $@
 
 # placement, then the checks that stop CI
@@ -82,7 +82,7 @@ $(STAMP)/place: $(BUILD)/2_floorplan.odb FORCE
 
 $(BUILD)/3_place.odb: $(STAMP)/place
 	mkdir -p $(LOGS) $(BUILD)/reports
-	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	STAGE=place $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/3_place.log
 	tclsh flow/check_place.tcl $(LOGS)/3_place.log $(BUILD)/reports
 	cp $(BUILD)/3_3_place_dp.odb $@
 
@@ -96,7 +96,7 @@ $(STAMP)/cts: $(BUILD)/3_place.odb FORCE
 
 $(BUILD)/4_cts.odb: $(STAMP)/cts
 	mkdir -p $(LOGS) $(BUILD)/reports
-	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	STAGE=cts $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 # global route, which stops on any overflow, then repair on the routed estimates
 grt: $(BUILD)/5_1_grt.odb
@@ -105,7 +105,7 @@ $(STAMP)/grt: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/global_route.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/5_1_grt.odb: $(STAMP)/grt
-	$(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+	STAGE=global_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 # detailed route
 route: $(BUILD)/5_2_route.odb
@@ -114,7 +114,7 @@ $(STAMP)/route: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb constraints/func.sdc $(STAGE_TCL) flow/detail_route.tcl,)
 
 $(BUILD)/5_2_route.odb: $(STAMP)/route
-	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+	STAGE=detail_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # fill, final database and DEF
 final: $(BUILD)/6_final.odb
@@ -123,7 +123,7 @@ $(STAMP)/final: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/finish.tcl,)
 
 $(BUILD)/6_final.odb: $(STAMP)/final
-	$(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+	STAGE=finish $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS streamed by KLayout from the DEF and the cells' layouts; the fakerams have no layout and stay empty
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -151,7 +151,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/1_synth.v
 image: $(BUILD)/3_place.png
 
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl flow/image.py
-	$(OPENROAD_RUN) flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+	STAGE=image $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/image.log
 
 clean-flow:
 	rm -rf build/flow/orfs $(STAMP)

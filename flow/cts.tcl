@@ -9,6 +9,14 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The SDC holds scan_en at 0, so placement left its 13,863 loads unbuffered. It is freed for one electrical
+# repair to get a buffer tree, then held again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # the platform's clock wire estimate (51 ohm/um) is for M1 to M3; the tree is routed on M4 to M7
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
@@ -28,8 +36,7 @@ puts "clock tree: [llength $srams_clocked] SRAM clock pins held off the tree"
 
 repair_clock_inverters
 
-# ASAP7's clock pin slew limit is 60 ps; the SDC sets it on the clock path, and the builder sizes to it at the
-# slow corner. Clusters of at most 20 sinks within 20 um keep each leaf net short.
+# clusters of at most 20 sinks within 20 um keep each leaf net short
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -109,6 +116,8 @@ foreach entry $srams_clocked {
     # beside the pin, outside the macro: the pins are on the macro's west edge
     set leaf [add_clock_buffer $buffer_master sram_clkbuf_$suffix $trunk [expr {[[$inst getBBox] xMin] - 2000}] $py]
     [$inst findITerm clk] connect $leaf
+    # timing repair would otherwise take the first buffer out again
+    set_dont_touch [get_cells [list sram_clkdrv_$suffix sram_clkbuf_$suffix]]
     puts [format "clock tree: %s from %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
@@ -116,6 +125,51 @@ foreach entry $srams_clocked {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# The builder sizes the tree to Liberty's 320 ps, and OpenSTA holds clock pins to that too rather than to the
+# SDC's 60 ps. Each clock driver whose pins see over 55 ps at SS is upsized a step, for up to five rounds.
+set clock_sizes {
+    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+proc next_clock_size {master} {
+    foreach ladder $::clock_sizes {
+        set i [lsearch -exact $ladder $master]
+        if {$i >= 0 && $i < [llength $ladder] - 1} { return [lindex $ladder [expr {$i + 1}]] }
+    }
+    return ""
+}
+proc upsize_clock_drivers {limit} {
+    set upsized 0
+    set left {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$worst <= $limit || $driver eq ""} continue
+        set next [next_clock_size [[$driver getMaster] getName]]
+        if {$next eq ""} {
+            lappend left [format "%s %.0f ps" [$net getName] $worst]
+            continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster $next]
+        incr upsized
+    }
+    list $upsized $left
+}
+for {set round 1} {$round <= 5} {incr round} {
+    estimate_parasitics -placement
+    lassign [upsize_clock_drivers 55] upsized left
+    puts "clock slew: round $round, $upsized drivers upsized, [llength $left] nets over 55 ps at their largest size"
+    if {$upsized == 0} break
+}
+foreach entry $left { puts "clock slew: still over 55 ps: $entry" }
 detailed_placement
 estimate_parasitics -placement
 
