@@ -102,7 +102,7 @@ $(BUILD)/4_cts.odb: $(STAMP)/cts
 grt: $(BUILD)/5_1_grt.odb
 
 $(STAMP)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/global_route.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/global_route.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/5_1_grt.odb: $(STAMP)/grt
 	STAGE=global_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
@@ -120,7 +120,7 @@ $(BUILD)/5_2_route.odb: $(STAMP)/route
 final: $(BUILD)/6_final.odb
 
 $(STAMP)/final: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/finish.tcl,)
+	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/finish.tcl,)
 
 $(BUILD)/6_final.odb: $(STAMP)/final
 	STAGE=finish $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/6_final.log

@@ -2,6 +2,7 @@
 source flow/kit.tcl
 source flow/vt_share.tcl
 source flow/reports.tcl
+source flow/supplies.tcl
 load_stage $build/5_2_route.odb {slow fast} 1
 set reports $build/reports
 file mkdir $reports
@@ -9,7 +10,7 @@ file mkdir $reports
 # plain fillers only: decap cells added after routing can break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
-global_connect
+connect_supplies
 
 # the database and DEF are written before any extraction, which would drop the router's patches
 save_stage 6_final

@@ -2,6 +2,7 @@
 source flow/kit.tcl
 source flow/vt_share.tcl
 source flow/reports.tcl
+source flow/supplies.tcl
 load_stage $build/4_cts.odb {slow fast} 1
 set reports $build/reports
 file mkdir $reports
@@ -32,7 +33,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 check_placement -verbose
 
-global_connect
+connect_supplies
 save_stage 5_1_grt
 
 estimate_parasitics -global_routing
