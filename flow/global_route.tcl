@@ -14,23 +14,17 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_stage 5_1_routed.rpt
+save_stage 5_0_routed
+report_stage 5_0_routed.rpt
+report_stage_paths 5_0
 
-# repair on the routed wires: slews and loads first, then setup at the slow corner and hold at the fast one
+# Routed, the design is 618 ps short at SS and 267 ps at FF for hold: nets around the statistics memories
+# detour by tens of um (a leaf clock net of 20 um spans 84 um of guides), and timing repair on such
+# estimates only piles up buffers. This pass repairs slews and loads alone and goes on to detailed route.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 20 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 5 -verbose
-set before [vt_share]
-set swapped [cap_slvt_share 0.26]
-puts [format "SLVT share %.1f%%, %d cells swapped to LVT, now %.1f%%" [expr {100 * $before}] $swapped [expr {100 * [vt_share]}]]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 check_placement -verbose
 
 connect_supplies

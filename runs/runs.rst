@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is at SS with 5% OCV and the 28 ps setup uncertainty; a dash means the stage was not reached.
+Each run that decided something has a record beside this table. Timing is at SS with 5% OCV and the 28 ps setup uncertainty, and hold at FF; an empty cell means the stage was not reached or the figure not taken. From cts-1 on, every run is at the frozen outline, W = 268.974 um.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +51,30 @@ Each run that decided something has a record beside this table. Timing is at SS 
      - 
      - 14,730
      - ``placement.rst``
+   * - cts-1
+     - clock tree, repair over every endpoint
+     - -34.0
+     - -1.78
+     - 4.6
+     - 
+     - 
+     - 16,855
+     - ``clock_tree.rst``
+   * - cts-2
+     - clock tree, repair over the worst 20%
+     - -105.2
+     - -19.9
+     - -64.0
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - cts-3
+     - clock tree with scan-enable tree and clock-driver sizing
+     - -97.9
+     - -18.2
+     - 2.6
+     - 
+     - 
+     - 16,920
+     - ``clock_tree.rst``

@@ -1,0 +1,92 @@
+Clock tree
+==========
+
+The runs below took the placed database at the frozen outline (W = 268.974 um) through ``flow/cts.tcl``: one tree for ``clk`` and one for ``cfg_clk``, built at the slow corner with clock wires estimated on M5, the SRAM clock pins taken off the net before the tree and hung on the register tree after it, the SDC read again with ``::clock_tree_built`` set, then repair of slews, setup at SS and hold at FF with 5 ps of margin. Timing is on placement parasitics.
+
+SRAM clock pins
+---------------
+
+The tree builder's own answer for the SRAMs is a macro tree clocked well ahead of the registers, so their clock pins leave the net before the tree is built. A first trial at W = 280 um picked the "nearest leaf buffer" by its name, ``clkbuf_leaf_*_clk``, which also matches the leaves below the clock gates (``..._gated_clk``, ``..._read_clk``), and two cost banks ended on a gated sample-input clock. The script now traces each candidate leaf's input back through buffers to the port and takes only leaves that reach ``clk`` without a clock gate; 52 such leaves drive ungated registers.
+
+In cts-1 each SRAM got one BUFx8 beside its pins, fed from the net above the nearest leaf, 21 to 64 um away. The slews at those buffers' inputs were far over the 60 ps clock limit::
+
+    sram_clkbuf_u_split_evaluator_bank_6__u_cost_bank_u_ram/A slew 244.8 arrival 447.4
+    sram_clkbuf_u_split_evaluator_bank_2__u_cost_bank_u_ram/A slew 130.7 arrival 391.4
+
+In cts-2 each SRAM got a BUFx12f beside the leaf buffer and a BUFx8 beside its pins, but setup repair removed the first of the two again. In cts-3 both are marked dont_touch. Since ``global_connect`` then skips them, ``flow/supplies.tcl`` joins their supply pins in the later stages.
+
+Clock pin slew
+--------------
+
+``scripts/check_clock_tree`` on cts-1 found 134 clock pins over 60 ps at SS, up to 249 ps, in both modes: 76 leaf-buffer inputs, the ten SRAM buffer inputs, 37 register clock pins and one clock-gate output. The tree builder sizes to Liberty's 320 ps, and OpenSTA checks clock pins against that too rather than against the SDC's ``set_max_transition -clock_path``. cts-3 upsizes every clock driver whose pins see over 55 ps at SS, buffers up to BUFx24 and clock gates up to ICGx5. Two rounds upsized 30 drivers, and 17 nets stayed over 55 ps with their driver at the largest size::
+
+    clock slew: still over 55 ps: clknet_2_1_0_clk_regs 188 ps
+    clock slew: still over 55 ps: clknet_4_9_0_u_split_evaluator.route_clk 112 ps
+
+These are long level-2 and leaf nets, which need another buffer level rather than a larger driver. ``scripts/check_clock_tree`` on cts-3 (placement parasitics) still finds 107 pins over 60 ps at SS in func mode; the worst are the inputs of the leaf buffers and SRAM trunk buffers on the two level-2 nets of the register tree::
+
+    mode   corner   clock    sinks  lat min  lat mean  lat max   skew       SRAM-mean  worst slew
+    func   slow     clk      13622    296.0     373.4    445.6  149.5  +54..+108 (10)       180.2
+    func   typical  clk      13622    225.1     281.3    348.9  123.8   +43..+93 (10)       182.1
+    func   fast     clk      13622    186.5     231.0    295.4  108.9   +36..+85 (10)       189.3
+    func   slow     cfg_clk    118    149.2     152.2    156.8    7.6               -        48.0
+
+Scan enable
+-----------
+
+The SDC holds ``scan_en`` at 0, so placement's electrical repair skipped it and left 13,863 loads on one port buffer. cts-3 frees it for one ``repair_design`` before the tree, which inserted 276 buffers in 8 nets.
+
+Repair effort
+-------------
+
+Right after the tree, setup at SS was 196 to 204 ps short. The worst paths end at clock-gate enables: the gate's clock pin arrives about 160 ps before the registers below it, so an enable computed from SRAM read data (830 ps of logic in ``tree_output``) misses, as did the evaluator's window registers fed from gated registers. cts-1 repaired every failing endpoint. A kill meant to stop it after 55 minutes missed the process, and it ran to its end in about 70 minutes at -34.0 ps. cts-2 and cts-3 repair the worst 20% of the endpoints, and the repair thrashed on the clock-gate enables of ``tree_output`` (buffers inserted and removed again at -55.6 ps) and ended at -97.7 ps.
+
+Hold repair at FF left 11,610 hold buffers in cts-1 (``hold*``). Of the chains' last buffers, 3,729 drive a scan-in pin and 1,366 a data pin. A scan-in pin takes the previous flop's output directly, so any skew between two neighbours on a chain is a hold miss at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SRAM clock
+     - setup repair
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS at FF (ps)
+     - cells
+   * - cts-1, after the tree
+     - one BUFx8 at the pins
+     - 
+     - -195.9
+     - -28.3
+     - -97.7
+     - 113,292
+   * - cts-1
+     - one BUFx8 at the pins
+     - all endpoints
+     - -34.0
+     - -1.78
+     - 4.6
+     - 125,351
+   * - cts-2
+     - first buffer removed by repair
+     - worst 20%
+     - -105.2
+     - -19.9
+     - -64.0
+     - 125,088
+   * - cts-3, after the tree
+     - BUFx12f at the leaf, BUFx8 at the pins
+     - 
+     - -200.4
+     - -26.9
+     - -106.5
+     - 113,574
+   * - cts-3
+     - BUFx12f at the leaf, BUFx8 at the pins
+     - worst 20%
+     - -97.9
+     - -18.2
+     - 2.6
+     - 125,399
+
+cts-3 is the database that goes on to routing. Still open: the early clock-gate pins cost every enable path about 160 ps, the gated and ungated branches differ by about 90 ps, which the hold buffers on the scan chains pay for, and 17 clock nets need another buffer level. Splitting the largest gates' fanout, so that every gated subtree is one level deep, is the next change to try.

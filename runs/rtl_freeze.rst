@@ -1,0 +1,47 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands since commit ``abdc408`` (the fixed-order walker); no file under ``rtl/`` has changed after it. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit.
+
+The outline follows from the synthesized netlist after scan insertion, read from ``build/arno_sda/2_1_floorplan.odb`` once every flop but the four reset synchronizer flops had been swapped to SDFH. Cell area is the sum of the standard cells' LEF areas, taps excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells after scan insertion
+     - 109,408 cells, 15,204 um^2
+   * - macros (2 x fakeram_256x128, 8 x fakeram7_256x32)
+     - 5,618 um^2
+   * - L area at 54% utilization
+     - 38,559 um^2
+   * - W, snapped to the 54 nm site
+     - 268.974 um
+   * - H = W / 1.5, snapped to pairs of 270 nm rows
+     - 179.280 um
+   * - notch (0.4 W by 0.5 H), from x and y
+     - 161.406 um, 89.640 um
+   * - box area W x H
+     - 48,222 um^2
+   * - L area
+     - 38,579 um^2
+   * - utilization of the L
+     - 53.97%
+
+``ARNO_WIDTH`` in the Makefile is 269, from which ``flow/outline.tcl`` derives the sizes above.
+
+Bumps
+-----
+
+Eighteen bumps on the 40 um lattice have their whole 16 um pad over the L and serve the block (``scripts/bumps.py --width 269`` writes their feed points into ``signoff/bumps.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pad centres (x, y) in um
+   * - VDD
+     - (40, 40), (120, 40), (200, 40), (80, 80), (160, 80), (240, 80), (40, 120), (120, 120), (80, 160)
+   * - VSS
+     - (80, 40), (160, 40), (240, 40), (40, 80), (120, 80), (200, 80), (80, 120), (40, 160), (120, 160)

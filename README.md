@@ -45,10 +45,15 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make synth` | synthesized netlist in `build/arno_sda/` |
 | `make floorplan` | floorplan with macros, pins, taps and power grid |
 | `make place` | scan insertion and placement |
+| `make cts` | scan-enable buffer tree, clock tree, SRAM clocks, clock-driver sizing, setup and hold repair |
+| `make grt` | global route, which stops on any overflow, and repair on the routed estimates |
+| `make route` | detailed route |
+| `make final` | fill, final database and DEF |
+| `make gds` | GDS streamed by KLayout |
 | `make image` | picture of the placed design |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/arno_sda.toml` and the project's own scripts |
+| `make signoff` | every stage from a clean checkout, then `scripts/run_signoff`: `signoff run signoff/arno_sda.toml` and the project's own checks of the layout (scan shift, four-state reset, clock tree, SLVT share and utilization, IR maps) |
 
 `build/` holds every result and is not committed. `.ci/run` is the landing check: the model checks, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan targets. On a clean clone it took about 21 minutes (model 29 s, sign-off of sources 215 s, flow 880 s, early sign-off 101 s, floorplan targets 4 s) and placed the same database as place-2 (WNS -3.0 ps, 110,866 cells), since every tool runs at a fixed thread count.
 
