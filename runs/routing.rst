@@ -1,0 +1,44 @@
+Routing
+=======
+
+grt-1 took the cts-3 database through ``flow/global_route.tcl``: pin access, global route on M2 to M7 (clock nets M4 to M7) with the platform's 25% capacity reduction on every layer, and up to 50 extra iterations against overflow. The router needed 29 of them and ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              836323        401116           47.96%             0 /  0 /  0
+    M3             1136367        494945           43.56%             0 /  0 /  0
+    M4              877981        245952           28.01%             0 /  0 /  0
+    M5              902510        194145           21.51%             0 /  0 /  0
+    M6              627355        114108           18.19%             0 /  0 /  0
+    M7              668848         42149            6.30%             0 /  0 /  0
+    Total          5049384       1492415           29.56%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1082693 um
+
+The total is 1.6 times the 678,000 um of half-perimeter wirelength after the clock tree's legalization, where 1.1 to 1.3 is usual, so some nets take long detours. On the routed estimates the design reads 618 ps short at SS and 267 ps short for hold at FF, against 98 ps and +2.6 ps on placement parasitics. The worst setup path runs through nets of 27 to 40 fF with a single load, and its capture clock pin sees 270 ps of slew behind a leaf net of nine sinks and 42 fF. That leaf net's pins lie within x = 49 to 78 um and y = 69 to 85 um, south of the statistics memories, while its guides reach y = 153 um.
+
+Timing repair on such estimates was stopped after the first attempt, since it would only pile up buffers. For this pass the stage repairs slews and loads alone (``repair_design``), which brought setup to -435 ps, and goes on to detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - WNS at SS (ps)
+     - TNS (ns)
+     - hold WNS at FF (ps)
+     - cells
+   * - cts-3, placement parasitics
+     - -97.9
+     - -18.2
+     - 2.6
+     - 125,399
+   * - grt-1, after global route
+     - -618.1
+     - -383.2
+     - -267.1
+     - 125,399
+   * - grt-1, after slew and load repair
+     - -435.1
+     - -240.2
+     - -270.9
+     - 125,970
+
+Not yet found: why the router detours with 30% of the tracks in use. The placement picture (``doc/images/placement.png``) shows cells packed into the channel of about 5 um between the two statistics memories and into the gaps beside each pair of cost banks, where every route must pass the macros' pin edges; such channels are the usual place for overflow that extra iterations resolve by detours. A placement blockage over those channels, the congestion map of the first routing pass and the clock nets' restriction to M4 and above are the next things to try and read.

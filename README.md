@@ -2,9 +2,9 @@
 
 Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder core. It takes 8x8 original blocks and their motion candidates from motion estimation, keeps the cheapest candidate of each 8x8 by its Hadamard cost, reduces each 8x8 to a statistics word, and walks each 128x128 CTU's split tree depth first to choose its quad, binary and ternary splits. The chosen tree leaves on a 64-bit stream to mode decision. The block is one flat hardened level, `arno_sda`, in ASAP7 at 1.06 GHz, with two statistics SRAMs and eight cost banks in an L-shaped outline.
 
-![Placed design at W = 280 um: the west arm holds the two statistics memories and the two rows of cost banks, the south arm and the inside corner the input registers and lanes](doc/images/placement.png)
+![Placed design at W = 268.974 um: the west arm holds the two statistics memories and the two rows of cost banks, the south arm and the inside corner the input registers and lanes](doc/images/placement.png)
 
-The picture shows the placed database of run place-2 (`make image`); the light area at the inside corner is the partial placement blockage.
+The picture shows the placed database at the frozen outline (`make image`); the light area at the inside corner is the partial placement blockage.
 
 ## Targets and results
 
