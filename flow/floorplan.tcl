@@ -64,9 +64,29 @@ set stats_right [expr {$stats_left + $stats_block}]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set west_pair [um [snap [expr {($stats_left - $macro_gap - $pair_width) * 1000}] 54]]
 set east_pair [um [snap [expr {($stats_right + $macro_gap) * 1000}] 54]]
+# The banks' pins are 24 nm squares on M4, which the router reaches only on an M4 track, so each bank row
+# is moved up (south) or down (north) until its pins lie on the track grid.
+proc pin_track_offset {master_name y} {
+    set tech [ord::get_db_tech]
+    set grid [[ord::get_db_block] findTrackGrid [$tech findLayer M4]]
+    lassign [lrange [$grid getGridY] 0 1] origin next
+    set pitch [expr {$next - $origin}]
+    set master [[ord::get_db] findMaster $master_name]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set centre [expr {round($y * 1000) + ([$box yMin] + [$box yMax]) / 2}]
+        return [list [expr {($centre - $origin) % $pitch}] $pitch]
+    }
+    error "$master_name has no signal pin"
+}
+lassign [pin_track_offset fakeram7_256x32 $core_bottom] offset pitch
+set south_row [expr {$core_bottom + ($offset ? $pitch - $offset : 0) / 1000.0}]
 set north_row [expr {$core_top - $bank_height}]
+lassign [pin_track_offset fakeram7_256x32 $north_row] offset pitch
+set north_row [expr {$north_row - $offset / 1000.0}]
 set index 0
-foreach row [list $core_bottom $north_row] {
+foreach row [list $south_row $north_row] {
     foreach pair [list $west_pair $east_pair] {
         put_macro [lindex $cost_banks $index] $pair $row MY
         put_macro [lindex $cost_banks [expr {$index + 1}]] [expr {$pair + $bank_width + $bank_channel}] $row R0

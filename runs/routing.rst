@@ -42,3 +42,13 @@ Timing repair on such estimates was stopped after the first attempt, since it wo
      - 125,970
 
 Not yet found: why the router detours with 30% of the tracks in use. The placement picture (``doc/images/placement.png``) shows cells packed into the channel of about 5 um between the two statistics memories and into the gaps beside each pair of cost banks, where every route must pass the macros' pin edges; such channels are the usual place for overflow that extra iterations resolve by detours. A placement blockage over those channels, the congestion map of the first routing pass and the clock nets' restriction to M4 and above are the next things to try and read.
+
+Detailed route
+--------------
+
+route-1 stopped in the first iteration, two minutes in, on cost-bank pins that it could not reach::
+
+    Failed to find a path between pin u_split_evaluator.bank\[0\].u_cost_bank.u_ram/rd_out[5] and source aps:
+    [ERROR DRT-0255] Maze Route cannot find path of net u_split_evaluator.bank\[0\].u_cost_bank.read_data\[5\] in worker of routeBox ( 39900 0 ) ( 43890 3990 ).
+
+Pin access had already warned for every one of the 600 bank pins (``DRT-0418 ... has no pins on routing grid``). The bank pins are 24 nm squares on M4, and M4's tracks lie at y = 12 + 48 k nm. The floorplan placed the bank rows at the core's edges with ``place_macro -exact``, which put each pin centre 24 nm off a track (3,780 nm for ``rd_out[5]`` of a south bank). The statistics memories' pins happened to fall on tracks. ``flow/floorplan.tcl`` now moves the south row up and the north row down until the pins are on the grid (y = 1.104 um and 136.176 um).

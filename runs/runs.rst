@@ -78,3 +78,30 @@ Each run that decided something has a record beside this table. Timing is at SS 
      - 
      - 16,920
      - ``clock_tree.rst``
+   * - grt-1
+     - global route of cts-3, slew and load repair
+     - -435.1
+     - -240.2
+     - -270.9
+     - 0
+     - 
+     - 
+     - ``routing.rst``
+   * - route-1
+     - detailed route stopped at cost-bank pins off the M4 tracks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``routing.rst``
+   * - place-3
+     - placement, bank pins on M4 tracks
+     - -28.1
+     - -0.80
+     - 
+     - 
+     - 
+     - 
+     - ``routing.rst``
