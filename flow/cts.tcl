@@ -176,10 +176,10 @@ estimate_parasitics -placement
 save_stage 4_1_tree
 report_stage 4_1_tree.rpt
 
-# electrical repair, then setup, then hold at the fast corner with 5 ps to spare. Setup repair covers the
-# worst fifth of the failing endpoints here; global route repairs again on the routed wires.
+# electrical repair, then setup, then hold at the fast corner with 5 ps to spare. Setup repair stops after
+# 500 moves: beyond them it trades buffers back and forth on the clock-gate enables for an hour and more.
 repair_design
-repair_timing -setup -repair_tns 20 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 20 -skip_last_gasp -max_iterations 500 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose

@@ -9,13 +9,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 if {![grt::have_routes]} { error "5_1_grt.odb holds no global route" }
 
-# the seed is fixed so that a run at the same thread count repeats
+# the seed is fixed so that a run at the same thread count repeats; violations left after 20 iterations are
+# reported rather than chased in this pass
 detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
     -output_maze $build/5_2_maze.log \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -droute_end_iter 64 \
+    -droute_end_iter 20 \
     -or_seed 42 \
     -drc_report_iter_step 10 \
     -verbose 1

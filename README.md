@@ -27,14 +27,17 @@ The design is not signed off. It is placed but not yet through clock tree, routi
 
 ## Open points
 
-- Timing is placed only. Clock tree, routing, GDS, hold, IR drop and the whole `signoff run` are the next stage of work, and the outline is fixed only at RTL freeze.
-- The instance count is about 2.2 times the estimate of 50,000. The evaluator (about 31,000 cells) and the statistics lanes and `stats_pack` are the largest units.
-- At W = 280 um the cost banks lie 77 to 83 um from the middle of the west arm, against about 60 um in the plan.
+- Timing is far from closed. After the clock tree the design is about 100 ps short at SS on placement parasitics, and global route reads 400 to 600 ps short, with detours around the macros (`runs/routing.rst`). Timing repair after global route is left out of this pass.
+- The clock gates' clock pins arrive about 160 ps before the registers below them, so every enable path loses that time, and the gated and ungated branches differ by about 90 ps, which costs about 11,000 hold buffers on the scan chains (`runs/clock_tree.rst`).
+- Clock-pin slew: the tree builder and OpenSTA hold clock pins to Liberty's 320 ps, not to the SDC's 60 ps. The clock stage upsizes drivers to 55 ps at SS, but about 100 pins on long level-2 and leaf nets stay over the limit, up to about 180 ps.
+- The instance count is about 2.5 times the estimate of 50,000 after the clock tree (125,000 cells, of which about 11,600 are hold buffers). The evaluator (about 31,000 cells) and the statistics lanes and `stats_pack` are the largest units.
+- The cost banks lie 73 to 80 um from the middle of the west arm, against about 60 um in the plan.
 - The parent-record bound of six cycles rests on the walker's shape-delay table, which was found by trial, and on the RTL assertion that checks it in every bench run; it is not proved.
 - Early termination no longer shortens the walk, since the walker sends every state; it changes only the options compared.
 - Mutation survivors that no port test can separate: a repeated access inside one open register request (`register_port`), a lost reset of the feeder's unit valid bits that acts only below the minimum reset length (`sample_input`), a slot marked full up to five cycles before its flat map (`stats_pack`), a reset value of the walker's step counter that acts only while idle, and extra child reads of a 2- or 3-way split in `tree_output` that land on real children.
+- The rtl check compares the statistics fields and the evaluator's window registers through their fan-out, because synthesis renames their bits by a flat index and drops constant ones (`[[retimed]]` in `signoff/arno_sda.toml`).
 - Assertions in `sample_input` fire at time 0 when a hand build starts from random register values (`+verilator+rand+reset+2`) before the reset has acted; the sign-off command's own build passes that run.
-- In shift mode OpenSTA leaves the registers behind the clock gates untimed when `scan_en` is 1 (seen on a small stand-in design); shift timing still needs a treatment after the clock tree.
+- In shift mode OpenSTA gives the registers behind the clock gates no rising edge while `scan_en` is 1, so the project's clock-tree check measures shift latency on the 735 ungated registers only. `scan_en` itself is held constant in both modes, so its buffer tree is never timed.
 
 ## Building
 
