@@ -89,4 +89,6 @@ Hold repair at FF left 11,610 hold buffers in cts-1 (``hold*``). Of the chains' 
      - 2.6
      - 125,399
 
-cts-3 is the database that goes on to routing. Still open: the early clock-gate pins cost every enable path about 160 ps, the gated and ungated branches differ by about 90 ps, which the hold buffers on the scan chains pay for, and 17 clock nets need another buffer level. Splitting the largest gates' fanout, so that every gated subtree is one level deep, is the next change to try.
+cts-4 is cts-3's script on place-3, where the bank rows moved onto M4 tracks (``runs/routing.rst``). Its setup repair ran 2,600 iterations in 55 minutes between -52 and -88 ps and was stopped; with the repair bounded to 500 moves it ended at -98.8 ps. Hold repair then reported "Unable to repair all hold checks within margin" (RSZ-0064) after 1,318 insertions and left -96.2 ps at FF, where cts-3 had inserted 6,708 and met hold. Why the hold repair stopped early is not yet found.
+
+cts-4 is the database that goes on to routing. Still open: the early clock-gate pins cost every enable path about 160 ps, the gated and ungated branches differ by about 90 ps, which the hold buffers on the scan chains pay for, and 17 clock nets need another buffer level. Splitting the largest gates' fanout, so that every gated subtree is one level deep, is the next change to try.

@@ -105,3 +105,21 @@ Each run that decided something has a record beside this table. Timing is at SS 
      - 
      - 
      - ``routing.rst``
+   * - cts-4
+     - clock tree of place-3, setup repair bounded to 500 moves
+     - -98.8
+     - -30.6
+     - -96.2
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - grt-2
+     - global route of cts-4, slew and load repair
+     - -415.2
+     - -255.2
+     - -204.9
+     - 0
+     - 
+     - 
+     - ``routing.rst``
