@@ -10,20 +10,24 @@ The picture shows the placed database at the frozen outline (`make image`); the 
 
 Figures come from the runs named; `runs/runs.rst` lists them.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | placed WNS -3.0 ps, TNS -13.2 ps, ideal clocks | place-2 |
-| hold | SS and FF | not yet measured (no clock tree) | |
+| core clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | WNS -98.8 ps, TNS -30.6 ns after the clock tree (placement parasitics); -415 ps after global route | cts-4, grt-2, `d0a609e` |
+| hold | SS and FF | -96.2 ps at FF after the clock tree; -205 ps after global route | cts-4, grt-2 |
+| clock-pin slew | 60 ps (ASAP7) | 107 pins over 60 ps at SS, worst 180 ps | cts-3, `scripts/check_clock_tree` |
 | throughput | at most 8,400 / LANES cycles per eight-candidate CTU | 4,096 cycles at LANES = 2 (8,192 lane-cycles) | bench `test=workload` |
 | walk and emission | at most 2,700 cycles per CTU | 1,703 for a noise CTU (RTL), 2,415 for a 511-code tree (model) | `model/cycle_model.py`, back-end unit bench |
 | parent record after last child | at most 6 cycles without contention | held by an RTL assertion in every bench run | bench |
-| instances | about 50,000 | 110,866 placed standard cells | place-2 |
-| utilization | 54% of the L at RTL freeze | 50.8% of the L at the trial width of 280 um | place-2, `scripts/check_floorplan` |
-| SLVT share | at most 28% of instances | 11.5% (12,782 of 110,866) | place-2 |
-| static IR drop | at most 2.4% per rail at workload power | not yet measured | |
-| routing layers | signals M1 to M7, M8 and M9 power only | flow settings hold signals to M2 to M7 | `scripts/check_floorplan` |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.6% of branches | netlist checks of the first pass (`runs/first_pass.rst`) |
+| instances | about 50,000 | 109,408 after synthesis and scan; 126,726 after global route | RTL freeze, grt-2 |
+| utilization | 54% of the L at RTL freeze | 53.97% at freeze; 58.4% after the clock tree | `runs/rtl_freeze.rst`, cts-3 |
+| SLVT share | at most 28% of instances | 11.9% (14,951 of 125,399) | cts-3, `scripts/check_layout` |
+| static IR drop | at most 2.4% per rail at workload power | not yet measured (no final database) | |
+| routing layers | signals M1 to M7, M8 and M9 power only | signals routed on M2 to M7 at global route | grt-2 |
 
-The design is not signed off. It is placed but not yet through clock tree, routing and GDS, and RTL freeze has not been declared, so the outline is still a trial. Open items stand in `signoff/pending`.
+RTL freeze is declared at commit `abdc408`, the last change under `rtl/`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps. A later RTL change needs a reason from a report, a review finding or a failing test.
+
+The design is not signed off. The first full pass reached global route; detailed route, the GDS and the whole `signoff run` are still to come (`runs/first_pass.rst`). The netlist checks of sign-off (bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings) passed on the global-route netlist. Open items stand in `signoff/pending`.
 
 ## Open points
 
