@@ -45,8 +45,11 @@ Own checks
    * - ``tests/run_check_faults``
      - cts-3
      - 4 of 4 bad inputs fail their check
-   * - ``scripts/scan_shift_sim``, ``scripts/four_state_sim``
-     - 
-     - not run on this pass's layout
+   * - ``scripts/four_state_sim``
+     - synthesized netlist
+     - failed, 8 of 12: ``tree_first`` and ``tree_last`` stay X after reset in both runs while ``tree_valid`` is 0; the ready, valid and acknowledge outputs are known
+   * - ``scripts/scan_shift_sim``
+     - grt-2
+     - not finished when the session ended
 
 Not yet measured: extracted timing in both modes, clock-pin slew on routed wires, power on the workload, static IR drop and its maps (``scripts/ir_map.py``), DRC and LVS.

@@ -34,6 +34,7 @@ The design is not signed off. The first full pass reached global route; detailed
 - Timing is far from closed. After the clock tree the design is about 100 ps short at SS on placement parasitics, and global route reads 400 to 600 ps short, with detours around the macros (`runs/routing.rst`). Timing repair after global route is left out of this pass.
 - The clock gates' clock pins arrive about 160 ps before the registers below them, so every enable path loses that time, and the gated and ungated branches differ by about 90 ps, which costs about 11,000 hold buffers on the scan chains (`runs/clock_tree.rst`).
 - Clock-pin slew: the tree builder and OpenSTA hold clock pins to Liberty's 320 ps, not to the SDC's 60 ps. The clock stage upsizes drivers to 55 ps at SS, but about 100 pins on long level-2 and leaf nets stay over the limit, up to about 180 ps.
+- `scripts/four_state_sim` fails on the synthesized netlist: `tree_first` and `tree_last` are unknown after reset while `tree_valid` is 0, since their registers have no reset. The valid, ready and acknowledge outputs are known.
 - The instance count is about 2.5 times the estimate of 50,000 after the clock tree (125,000 cells, of which about 11,600 are hold buffers). The evaluator (about 31,000 cells) and the statistics lanes and `stats_pack` are the largest units.
 - The cost banks lie 73 to 80 um from the middle of the west arm, against about 60 um in the plan.
 - The parent-record bound of six cycles rests on the walker's shape-delay table, which was found by trial, and on the RTL assertion that checks it in every bench run; it is not proved.
