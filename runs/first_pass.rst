@@ -50,6 +50,6 @@ Own checks
      - failed, 8 of 12: ``tree_first`` and ``tree_last`` stay X after reset in both runs while ``tree_valid`` is 0; the ready, valid and acknowledge outputs are known
    * - ``scripts/scan_shift_sim``
      - grt-2
-     - not finished when the session ended
+     - 16 of 16 chains shift a pattern through every flop and back out at ``scan_out``
 
 Not yet measured: extracted timing in both modes, clock-pin slew on routed wires, power on the workload, static IR drop and its maps (``scripts/ir_map.py``), DRC and LVS.
