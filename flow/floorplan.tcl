@@ -48,22 +48,25 @@ set stats_channel 10.0
 set bank_channel 6.0
 set macro_gap 2.0
 
-# statistics SRAMs side by side in the middle of the west arm, pins west
+# statistics SRAMs side by side across the middle of the west arm, pins west toward the evaluator
+# The block stands in the arm's east part, so that the evaluator and all eight banks share the part west of it
+# and no bank's data has to pass round the memories.
 set stats_block [expr {2 * $stats_width + $stats_channel}]
-set stats_left [um [snap [expr {($west_middle_x - $stats_block / 2) * 1000}] 54]]
+set stats_east_gap 25.0
+set stats_left [um [snap [expr {($core_notch_x - $stats_east_gap - $stats_block) * 1000}] 54]]
 set stats_bottom [um [snap [expr {($west_middle_y - $stats_height / 2) * 1000}] 270]]
 set x $stats_left
 foreach inst $stats_rams {
     put_macro $inst $x $stats_bottom R0
     set x [expr {$x + $stats_width + $stats_channel}]
 }
-set stats_right [expr {$stats_left + $stats_block}]
 
-# cost banks: a pair on each side of the statistics SRAMs along the north and the south edge
+# cost banks: two pairs along the north and two along the south edge, at a quarter and three quarters of the
+# way from the west edge to the statistics SRAMs
 # the west bank of a pair is mirrored, so both face the channel between them
 set pair_width [expr {2 * $bank_width + $bank_channel}]
-set west_pair [um [snap [expr {($stats_left - $macro_gap - $pair_width) * 1000}] 54]]
-set east_pair [um [snap [expr {($stats_right + $macro_gap) * 1000}] 54]]
+set west_pair [um [snap [expr {($stats_left / 4 - $pair_width / 2) * 1000}] 54]]
+set east_pair [um [snap [expr {($stats_left * 3 / 4 - $pair_width / 2) * 1000}] 54]]
 # The banks' pins are 24 nm squares on M4, which the router reaches only on an M4 track, so each bank row
 # is moved up (south) or down (north) until its pins lie on the track grid.
 proc pin_track_offset {master_name y} {

@@ -474,12 +474,19 @@ module tree_output
   always_ff @(posedge out_clk) begin
     if (header_now) begin
       tree_data <= {24'd0, emit_number, root_cost};
-      out_first <= 1'b1;
-      out_last  <= 1'b0;
     end else begin
       tree_data <= {1'b0, beat_code};
+    end
+  end
+
+  // the marks are reset so that they are known while tree_valid is 0
+  always_ff @(posedge clk) begin
+    if (rst) begin
       out_first <= 1'b0;
-      out_last  <= beat_last;
+      out_last  <= 1'b0;
+    end else if (out_load) begin
+      out_first <= header_now;
+      out_last  <= !header_now && beat_last;
     end
   end
 
