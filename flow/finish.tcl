@@ -8,7 +8,9 @@ set reports $build/reports
 file mkdir $reports
 
 # plain fillers only: decap cells added after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the filler placer matches each gap's threshold implant, so every flavor in use needs its own filler
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 connect_supplies
 
