@@ -18,14 +18,20 @@ save_stage 5_0_routed
 report_stage 5_0_routed.rpt
 report_stage_paths 5_0
 
-# Routed, the design is 618 ps short at SS and 267 ps at FF for hold: nets around the statistics memories
-# detour by tens of um (a leaf clock net of 20 um spans 84 um of guides), and timing repair on such
-# estimates only piles up buffers. This pass repairs slews and loads alone and goes on to detailed route.
-repair_design
+# repair on the routed estimates; the incremental router follows every change from here on
 global_route -start_incremental
+repair_design
+# as after the tree, setup repair is bounded, since beyond a few hundred moves it only trades one
+# clock-gate enable path for another
+repair_timing -setup -repair_tns 20 -skip_last_gasp -max_iterations 500 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 check_placement -verbose
+
+set before [vt_share]
+set swapped [cap_slvt_share 0.26]
+puts [format "SLVT share %.1f%%, %d cells swapped to LVT, now %.1f%%" [expr {100 * $before}] $swapped [expr {100 * [vt_share]}]]
 
 connect_supplies
 save_stage 5_1_grt
