@@ -273,8 +273,8 @@ Cells and macros then fill 53.97% of the L.
 The data flow runs from the inside corner of the L to its west edge.
 
 - The inside corner holds the input registers and the SATD lanes, between the two pin edges. The statistics lanes and ``stats_pack`` lie in the south arm under the original pins.
-- The two statistics memories stand side by side in the middle of the west arm, since at 84 um they do not fit the south arm's height of 0.5 H. Their pins face west.
-- The walker and the evaluator sit in the west arm between two rows of four cost banks, one row along the north edge and one along the south edge, each bank mirrored so that its pins face the channel toward the evaluator. No bank is more than about 60 um from the evaluator.
+- The two statistics memories stand side by side across the middle of the west arm's height, since at 84 um they do not fit the south arm's height of 0.5 H. Their east edge lies 25 um west of the inside corner, and their pins face west.
+- The walker and the evaluator sit in the west arm west of the memories, between two rows of four cost banks, one row along the north edge and one along the south edge. Each row is two pairs, centred at a quarter and three quarters of the way from the west edge to the memories, and the banks of a pair are mirrored so that their pins face the channel between them.
 - ``tree_output`` lies at the west edge. The register port, the register file, the clock and reset pins and the scan pins are on the south edge, east of the south bank row.
 
 Originals enter on the notch's horizontal inner edge (0.4 W = 87 um) on M5, and predictions on its vertical inner edge (0.5 H = 72 um) on M4 and M6. About 650 pins share each edge. At M5's pitch of 48 nm the horizontal edge has 1,800 tracks, one pin on every second or third track. The vertical edge has 1,500 M4 and 1,130 M6 tracks. The 1,280 sample pins arrive where the lanes draw the most current, so the inside corner gets a partial placement blockage that keeps its density below the block's average. Signals route on M1 to M7; M8 and M9 carry power only.

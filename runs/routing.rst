@@ -54,3 +54,5 @@ route-1 stopped in the first iteration, two minutes in, on cost-bank pins that i
 Pin access had already warned for every one of the 600 bank pins (``DRT-0418 ... has no pins on routing grid``). The bank pins are 24 nm squares on M4, and M4's tracks lie at y = 12 + 48 k nm. The floorplan placed the bank rows at the core's edges with ``place_macro -exact``, which put each pin centre 24 nm off a track (3,780 nm for ``rd_out[5]`` of a south bank). The statistics memories' pins happened to fall on tracks. ``flow/floorplan.tcl`` now moves the south row up and the north row down until the pins are on the grid (y = 1.104 um and 136.176 um).
 
 grt-2 routed cts-4 (place-3, banks on tracks) the same way. It needed 45 of the 50 extra iterations and ended with no overflow and 1,093,515 um of wire. It reads -574.4 ps at SS and -204.9 ps of hold at FF after routing, and -415.2 ps after the slew and load repair, with 126,726 cells.
+
+route-3 routed grt-2 with the same script at 8 threads. It ended after 18 iterations with two violations, metal spacing on M5 and M7 between ``orig_data[265]`` and the notch's obstruction at the pin's edge (``first_pass.rst``). The router's own figures after its initial route show that the detours of grt-2 cost the router little: 39,348 violations at first, against 38,311 for route-4, whose global route had no detours (``macro_placement.rst``).

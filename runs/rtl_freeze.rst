@@ -45,3 +45,18 @@ Eighteen bumps on the 40 um lattice have their whole 16 um pad over the L and se
      - (40, 40), (120, 40), (200, 40), (80, 80), (160, 80), (240, 80), (40, 120), (120, 120), (80, 160)
    * - VSS
      - (80, 40), (160, 40), (240, 40), (40, 80), (120, 80), (200, 80), (80, 120), (40, 160), (120, 160)
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 1133682
+     - ``tree_first`` and ``tree_last`` come from registers on the free clock that reset clears and the output register's enable loads
+     - ``scripts/four_state_sim`` failed 4 of 12 on the synthesized netlist of the first pass: both outputs were X after reset while ``tree_valid`` was 0
+
+The change adds two reset terms and takes two registers off the output clock gate. It leaves the outline and the bumps as they were.

@@ -123,3 +123,48 @@ Each run that decided something has a record beside this table. Timing is at SS 
      - 
      - 
      - ``routing.rst``
+   * - route-3
+     - detailed route of grt-2, fill, GDS, whole sign-off (extracted)
+     - -455.2
+     - -262.1
+     - -200.8
+     - 0
+     - 2 (router)
+     - 17,091
+     - ``first_pass.rst``
+   * - place-4
+     - placement, statistics memories in the arm's east part
+     - -3.3
+     - -0.019
+     - 
+     - 
+     - 
+     - 
+     - ``macro_placement.rst``
+   * - cts-5
+     - clock tree of place-4
+     - -32.2
+     - -1.96
+     - 4.7
+     - 
+     - 
+     - 
+     - ``macro_placement.rst``
+   * - grt-3
+     - global route of cts-5, slew and load repair
+     - -83.3
+     - -32.5
+     - -9.8
+     - 0
+     - 
+     - 
+     - ``macro_placement.rst``
+   * - grt-4
+     - global route of cts-5, slew, load, setup and hold repair
+     - -51.8
+     - -10.8
+     - 4.5
+     - 0
+     - 
+     - 
+     - ``macro_placement.rst``

@@ -25,7 +25,7 @@ Figures come from the runs named; `runs/runs.rst` lists them.
 | static IR drop | at most 2.4% per rail at workload power | not yet measured (no final database) | |
 | routing layers | signals M1 to M7, M8 and M9 power only | signals routed on M2 to M7 at global route | grt-2 |
 
-RTL freeze is declared at commit `abdc408`, the last change under `rtl/`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps. A later RTL change needs a reason from a report, a review finding or a failing test.
+RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps. A later RTL change needs a reason from a report, a review finding or a failing test. One has been made since, at `1133682`: `tree_first` and `tree_last` are now reset, because the four-state run found them unknown after reset.
 
 The design is not signed off. The first full pass reached global route; detailed route, the GDS and the whole `signoff run` are still to come (`runs/first_pass.rst`). The netlist checks of sign-off (bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings) passed on the global-route netlist. Open items stand in `signoff/pending`.
 
@@ -36,7 +36,7 @@ The design is not signed off. The first full pass reached global route; detailed
 - Clock-pin slew: the tree builder and OpenSTA hold clock pins to Liberty's 320 ps, not to the SDC's 60 ps. The clock stage upsizes drivers to 55 ps at SS, but about 100 pins on long level-2 and leaf nets stay over the limit, up to about 180 ps.
 - `scripts/four_state_sim` fails on the synthesized netlist: `tree_first` and `tree_last` are unknown after reset while `tree_valid` is 0, since their registers have no reset. The valid, ready and acknowledge outputs are known.
 - The instance count is about 2.5 times the estimate of 50,000 after the clock tree (125,000 cells, of which about 11,600 are hold buffers). The evaluator (about 31,000 cells) and the statistics lanes and `stats_pack` are the largest units.
-- The cost banks lie 73 to 80 um from the middle of the west arm, against about 60 um in the plan.
+- The plan puts every cost bank within about 60 um of the evaluator. With the rows along both edges of the 179 um arm, the row centres lie 135 um apart, so no placement meets that for both rows. In place-4 the south banks lie 34 to 63 um and the north banks 102 to 115 um from the centroid of the evaluator's and walker's named cells (3,351 cells, at x = 69.0 um, y = 55.5 um).
 - The parent-record bound of six cycles rests on the walker's shape-delay table, which was found by trial, and on the RTL assertion that checks it in every bench run; it is not proved.
 - Early termination no longer shortens the walk, since the walker sends every state; it changes only the options compared.
 - Mutation survivors that no port test can separate: a repeated access inside one open register request (`register_port`), a lost reset of the feeder's unit valid bits that acts only below the minimum reset length (`sample_input`), a slot marked full up to five cycles before its flat map (`stats_pack`), a reset value of the walker's step counter that acts only while idle, and extra child reads of a 2- or 3-way split in `tree_output` that land on real children.
