@@ -15,7 +15,7 @@ The 18 iterations took 1 h 37 min, with 39.6 GB of peak memory, for 865,607 um o
 Whole sign-off
 --------------
 
-``make signoff`` (``RECORD=1 SIGNOFF_JOBS=6``) took 46 minutes. The verdict was FAIL, because twelve pending rows written before the run no longer had anything under them; every check that failed on its own was on the pending list. The groups read as follows (s is the time at which each ended)::
+``make signoff`` (``RECORD=1 SIGNOFF_JOBS=6``) took 46 minutes. The verdict was FAIL, because twelve pending rows written before the run no longer had anything under them; every check that failed on its own was on the pending list. The groups read as follows::
 
     PASS  lock 2/2, size 2/2, design 14/14, structure 7/7, bench 16/16, coverage 3/3, crossings 5/5,
           equiv 6/6, gatesim 24/24, rtl 7/7, mutants 2/2

@@ -60,3 +60,81 @@ route-4 routed grt-4 at 12 threads and ended with no violation after 8 iteration
     violations after each iteration: 38311 5491 3669 71 6 4 4 0
 
 It laid 779,029 um of wire and 1,319,908 vias, against 865,607 um and 1,353,771 vias in route-3, the first pass's detailed route of grt-2.
+
+Whole sign-off of route-4
+-------------------------
+
+``make signoff`` (``RECORD=1 SIGNOFF_JOBS=14``) ran on route-4's final database and GDS at commit 5684367 and took 48 minutes. It was run from a second work tree beside the checkout, where the lock comparison has no locked files to read, so lock reads N/A there. The verdict was ``SIGNOFF OPEN``::
+
+    PASS  size, structure, bench 16/16, placement, design, crossings, coverage, equiv, grid, lvs,
+          gatesim 24/24, mutants, macros, power, parasitics, corners, drc, rtl, exceptions,
+          constrained, sdc, routing, goals
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        29 of 36 items passed
+    OPEN  ir           0 of 2 items passed
+    OPEN  clocks       13 of 16 items passed
+    N/A   lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-3 (first pass)
+     - route-4
+   * - setup at SS, func
+     - -455.2 ps, 1,763 endpoints, -262.1 ns
+     - -58.1 ps, 591 endpoints, -7.9 ns
+   * - setup at TT and FF, func
+     - -171.2 ps, -48.6 ps
+     - +150.2 ps, +227.0 ps
+   * - hold, func, worst corner
+     - -222.5 ps at SS
+     - -6.6 ps at FF, 57 endpoints
+   * - hold, shift
+     - -222.5 ps at SS
+     - -234.2 ps at SS, from ``u_register_port`` (``cfg_clk``) into ``u_register_file`` (``clk``)
+   * - clock-pin slew over 60 ps
+     - 73 pins at TT, worst 444.9 ps
+     - 25 pins at TT, worst 101.6 ps
+   * - ``clk`` skew, port skew
+     - 329.8 ps, 97.6 ps
+     - 107.4 ps, 51.4 ps (budget 47.2 ps)
+   * - pins over Liberty's 320 ps slew at SS
+     - 265
+     - 108, worst 401.6 ps on a data net
+   * - IR drop, VDD and VSS
+     - 2.42%, 2.67%
+     - 2.75%, 3.62%
+   * - power on the workload at TT
+     - 79.0 mW
+     - 79.7 mW
+   * - router violations, DRC
+     - 2, none judged
+     - 0, none judged
+   * - wire, cell area
+     - 865,608 um, 17,091 um^2
+     - 779,030 um, 17,007 um^2
+
+The IR drop rose, and its worst points moved under the west bank pairs, which now stand at x = 11.6 to 34.3 um, west of the bump lattice's first column at x = 40 um: the worst VSS drop (25.4 mV) lies under bank 0 and the worst VDD drop (19.2 mV) under bank 4. The macro powers in that figure come from the fixed SRAM values and the banks' Liberty views, so it is an estimate.
+
+The project's scripts then ran on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/scan_shift_sim``
+     - 16 of 16 chains
+   * - ``scripts/four_state_sim``
+     - 12 of 12: every control output is known after reset, ``tree_first`` and ``tree_last`` included
+   * - ``scripts/check_clock_tree``
+     - failed, 6 of 12: ``clk`` latency 317.1 / 373.1 / 424.5 ps (least, mean, most) and 107.4 ps of skew at SS in func; 94 clock pins over 60 ps at SS (64 buffer inputs, 30 registers), worst 111.1 ps at ``clkbuf_leaf_14_clk_regs/A``
+   * - ``scripts/check_layout``
+     - SLVT 14.9% (18,777 of 126,020, limit 28%), 58.6% of the L
+   * - ``scripts/ir_map.py``
+     - ``doc/images/ir_VDD.png`` and ``doc/images/ir_VSS.png``, coloured from 0 to 16.8 mV (2.4% of 0.7 V)
+   * - ``tests/run_check_faults``
+     - 4 of 4 bad inputs fail their check (cts-5)
+
+The clock-tree script holds the inputs of clock buffers to the 60 ps limit as well as the register pins, and at every corner. Sign-off's clock check reports the register pins at TT, where both count the same 25.

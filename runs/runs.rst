@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is at SS with 5% OCV and the 28 ps setup uncertainty, and hold at FF; an empty cell means the stage was not reached or the figure not taken. From cts-1 on, every run is at the frozen outline, W = 268.974 um.
+Each run that decided something has a record beside this table. ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (``RECORD=1 make signoff``), and the sign-off command's record check compares later runs with it. Timing is at SS with 5% OCV and the 28 ps setup uncertainty, and hold at FF; an empty cell means the stage was not reached or the figure not taken. From cts-1 on, every run is at the frozen outline, W = 268.974 um.
 
 .. list-table::
    :header-rows: 1
@@ -167,4 +167,13 @@ Each run that decided something has a record beside this table. Timing is at SS 
      - 0
      - 
      - 
+     - ``macro_placement.rst``
+   * - route-4
+     - detailed route of grt-4, fill, GDS, whole sign-off (extracted)
+     - -58.1
+     - -7.9
+     - -6.6
+     - 0
+     - 0
+     - 17,007
      - ``macro_placement.rst``
