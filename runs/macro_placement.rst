@@ -64,7 +64,7 @@ It laid 779,029 um of wire and 1,319,908 vias, against 865,607 um and 1,353,771 
 Whole sign-off of route-4
 -------------------------
 
-``make signoff`` (``RECORD=1 SIGNOFF_JOBS=14``) ran on route-4's final database and GDS at commit 5684367 and took 48 minutes. It was run from a second work tree beside the checkout, where the lock comparison has no locked files to read, so lock reads N/A there. The verdict was ``SIGNOFF OPEN``::
+``make signoff`` (``RECORD=1 SIGNOFF_JOBS=14``) ran on route-4's final database and GDS at commit 5684367 and took 48 minutes. It was run from a second work tree beside the checkout, where the lock comparison has no locked files to read, so lock reads N/A there. ``signoff run signoff/arno_sda.toml --only lock`` from the checkout at commit d2eb8e6 then passed (2 of 2 items). The verdict was ``SIGNOFF OPEN``::
 
     PASS  size, structure, bench 16/16, placement, design, crossings, coverage, equiv, grid, lvs,
           gatesim 24/24, mutants, macros, power, parasitics, corners, drc, rtl, exceptions,
