@@ -33,7 +33,7 @@ The design is not signed off. `make signoff` on route-4, the layout of commit `5
 
 ## Open points
 
-- Setup misses by 58 ps at SS after extraction, on the evaluator's record and distortion registers (`u_split_evaluator.fresh_record` to `s2_distortion`). Repair at global route stopped at its bound of 500 moves with the worst path near -55 ps throughout (`runs/macro_placement.rst`).
+- Setup misses by 58 ps at SS after extraction, on the evaluator's record and distortion registers (`u_split_evaluator.fresh_record` to `s2_distortion`). Repair at global route stopped at its bound of 500 moves with the worst path near -55 ps throughout (`runs/macro_placement.rst`). The worst path starts at an `SDFHx1_ASAP7_75t_L` that drives 24.6 fF, with 319 ps of slew and 177 ps of delay at its output. Scan flops stand on the dont-use list (`SDF*`), so repair cannot size them up.
 - Shift-mode hold misses by up to 234 ps on paths from the register port's `cfg_clk` registers into `clk` registers, which the shift constraints time as one domain. Functional hold misses by 6.6 ps at FF on 57 endpoints.
 - Static IR drop is 2.75% on VDD and 3.62% on VSS against 2.4%, worst under the west cost banks, which now lie 44 to 66 um from the nearest bump of each net. The bump lattice starts at x = 40 um, so the mesh must carry the banks' current further west.
 - 108 pins exceed Liberty's 320 ps slew at SS after extraction (worst 402 ps), and 25 clock pins exceed the SDC's 60 ps at TT (worst 101.6 ps). Slews are repaired on global-route estimates only.
