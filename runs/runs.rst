@@ -177,3 +177,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 17,007
      - ``macro_placement.rst``
+   * - sizing-1
+     - trial to global route, scan flops sizable
+     - -60.9
+     - -5.4
+     - 3.9
+     - 0
+     - 
+     - 
+     - ``scan_flop_sizing.rst``
