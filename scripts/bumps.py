@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes signoff/bumps.toml, the [power] sources of the bumps that serve the block."""
+"""Writes the [power] sources of the bumps that serve the block, in the form that the sign-off limits hold them."""
 import argparse
 
 
@@ -34,7 +34,7 @@ def bumps(width_um, pitch=40.0, pad=16.0):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--width", type=float, required=True, help="box width W in um")
-    parser.add_argument("--out", default="signoff/bumps.toml")
+    parser.add_argument("--out", default="build/bumps.toml")
     args = parser.parse_args()
 
     served = bumps(args.width)

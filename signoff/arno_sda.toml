@@ -1,4 +1,4 @@
-include = ["signoff/arno_sda.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/arno_sda.limits.toml"]
 design = "design.json"
 # 113,000 cells: every tool gets three times its time-out
 patience = 3
