@@ -140,7 +140,7 @@ Ports
 Stream handshake
 ----------------
 
-Each stream transfers one beat at every rising edge of ``clk`` at which its valid and ready are both 1. A source that raises valid keeps it and its data, marks and tag unchanged until the transfer. The block may hold a ready low for any number of cycles, and it drives ``tree_valid``, ``tree_data``, ``tree_first`` and ``tree_last`` the same way: once ``tree_valid`` is 1 they stay unchanged until ``tree_ready`` is seen. Every output of the block comes from a register, so valid and ready change only right after a rising edge of their clock.
+Each stream transfers one beat at every rising edge of ``clk`` at which its valid and ready are both 1. A source that raises valid keeps it and its data, marks and tag unchanged until the transfer. The block may hold a ready low for any number of cycles, and it drives ``tree_valid``, ``tree_data``, ``tree_first`` and ``tree_last`` the same way: once ``tree_valid`` is 1 they stay unchanged until ``tree_ready`` is seen, unless a ``clk`` reset acts first and drops ``tree_valid``. Every output of the block comes from a register, so valid and ready change only right after a rising edge of their clock.
 
 Sample layout
 -------------
@@ -222,6 +222,8 @@ The register port is a four-phase request and acknowledge handshake in the ``cfg
 3. The requester lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 4. A new request may be raised once ``cfg_ack`` is 0.
 
+The block performs each request once, at one rising edge of ``clk`` after the rise of ``cfg_req`` and before the rise of ``cfg_ack``. Only a ``clk`` reset during the request can make it perform the request a second time (see "Resets"). Requests are performed one at a time in the order of their handshakes, so a read that starts after the ``cfg_ack`` of a write to the same read-write register returns the written value unless a ``clk`` reset acts in between. A read returns every field of the register from one ``clk`` cycle. ``cfg_ack`` and ``cfg_rdata`` hold for as long as ``cfg_req`` stays 1 after ``cfg_ack``, and no further access is made.
+
 A request is served only while both domains are out of reset, and the ``clk`` side serves none in the first 15 cycles after its reset ends. That hold-off lets an acknowledge that a ``clk`` reset cut short reach the ``cfg_clk`` side before the same request can be served again. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0, and 0 after a write. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
 
 Registers
@@ -302,7 +304,7 @@ Registers 0x01 to 0x14 shape a CTU's result. Their values are copied into a conf
 Resets
 ------
 
-Each reset is asserted and released asynchronously at the port and passes through a two-flop synchronizer of its own clock in both directions. The domain's logic is therefore reset from the second or third rising edge of its clock after the port falls until the second or third rising edge after it rises. The synchronizer's register gates the domain's ready, valid and acknowledge outputs, so they fall right after the edge at which that register is set, and no edge at which the logic is in reset sees a transfer. A transfer at an earlier edge completes normally and is kept until the logic is reset. Both clocks must run during a reset. From power-up the outputs are undefined until the first reset has set that register.
+Each reset is asserted and released asynchronously at the port and passes through a two-flop synchronizer of its own clock in both directions. The domain's logic is therefore reset from the second or third rising edge of its clock after the port falls until the second or third rising edge after it rises. The synchronizer's register gates the domain's ready, valid and acknowledge outputs, so they fall right after the edge at which that register is set, and no edge at which the logic is in reset sees a transfer. A transfer at an earlier edge completes normally and is kept until the logic is reset. Both clocks must run during a reset. From power-up the outputs are undefined until the first reset has set that register. With ``test_mode`` at 1 the synchronizers are bypassed (see "Scan and test").
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +340,7 @@ Outcomes where requests meet
      - applies from the next CTU whose original 0 is taken after the acknowledge (see "Configuration slot"); the CTUs in flight keep their slots
    * - register request while the ``clk`` domain is in reset
      - not acknowledged until that reset ends, then served
-   * - ``cfg_rst_n`` during an open request
+   * - ``cfg_rst_n`` while a request is open and ``cfg_ack`` has not risen
      - the request ends without an acknowledge; a write may or may not have been performed
    * - ``tree_ready`` held low while both CTUs are in flight
      - the walker finishes the current CTU and waits; the producer fills the other statistics memory and then holds ``orig_ready`` and ``pred_ready`` low; nothing is lost
@@ -352,8 +354,42 @@ Outcomes where requests meet
      - both may transfer; originals may be taken ahead of their candidates
    * - ``STATUS`` write of 1 to bit 16 at the edge where a stream error is found
      - the bit stays set
+   * - ``STATUS`` write of 1 to bit 16 while a stream error is found during the request
+     - the order is free, so the error may or may not be cleared, and an error found on a beat taken after the rise of ``cfg_ack`` sets the bit again
+   * - read of ``STATUS`` or ``COUNT`` while a CTU starts, a tree completes or a stream error is found
+     - an event whose beat (original 0, the last beat of a tree, a beat that sets ``STREAM_ERROR``) is transferred between the rise of ``cfg_req`` and the rise of ``cfg_ack`` may or may not be included, events transferred before the rise of ``cfg_req`` are included, and those after the rise of ``cfg_ack`` are not
+   * - ``rst_n`` while a read request is open and ``cfg_ack`` has not risen
+     - the read returns either the register's value before the reset or, when the request is served again after the reset, its value then
+   * - ``rst_n`` after ``cfg_ack`` has risen
+     - the request is complete, and ``cfg_ack`` and ``cfg_rdata`` hold until ``cfg_req`` falls as without the reset
+   * - ``cfg_rst_n`` after ``cfg_ack`` has risen
+     - the access has been performed, and ``cfg_ack`` and ``cfg_rdata`` fall to 0 once the synchronized reset acts, whatever ``cfg_req`` does
 
 Scan and test
 -------------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1, and both clocks run at 100 MHz. Every register except the reset synchronizers is on one of the 16 chains from ``scan_in[n]`` to ``scan_out[n]``. The chains are inverting at some cells, so a pattern is compared with the chain's recorded polarity. ``test_mode`` = 1 bypasses the reset synchronizers, so ``rst_n`` and ``cfg_rst_n`` reset their domains directly, and ``scan_en`` = 1 opens every clock gate.
+In functional mode ``scan_en`` and ``test_mode`` are 0. In test, ``test_mode`` is 1 through shift and capture, and the tester drives ``clk`` and ``cfg_clk`` from one 100 MHz source, in phase at the pins. Every register except the reset synchronizers is on one of the 16 chains from ``scan_in[n]`` to ``scan_out[n]``. The chains are inverting at some cells, so a pattern is compared with the chain's recorded polarity. ``test_mode`` = 1 bypasses the reset synchronizers, so ``rst_n`` and ``cfg_rst_n`` reset their domains directly, and the tester holds both high in shift and capture. ``scan_en`` = 1 selects the scan inputs and opens every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``scan_en``
+     - ``clk``
+     - ``cfg_clk``
+   * - shift
+     - 1
+     - pulsed
+     - pulsed
+   * - capture of the ``clk`` domain
+     - 0
+     - pulsed
+     - low
+   * - capture of the ``cfg_clk`` domain
+     - 0
+     - low
+     - pulsed
+
+A capture cycle never pulses both clocks, since the register handshake's paths between the domains are not timed for hold when both capture together (specification, section "Scan test").
+
+In test every input, ``scan_en`` and ``scan_in`` included, may change from the rising clock edge on and is stable 2 ns after it. Every output is sampled 2 ns before the next rising edge and held until that edge. Both times count from the mean clock arrival at the registers of the port's domain, which is ``clk`` for the scan ports.

@@ -237,9 +237,38 @@ Clocks, resets and modes
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with 5% on-chip variation on cells and nets. Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF. The register file is in the ``clk`` domain, and the register port carries only the handshake across the two clocks, through two-flop synchronizers with the request's fields held stable.
 
-Each domain's reset passes through a two-flop reset synchronizer that is clocked in both directions, so the port gates and the synchronous resets are driven from a register and all their paths are timed normally. Every valid, ready and acknowledge output is 0 while its domain's synchronized reset is asserted. The interface document gives each reset's effect and minimum length.
+Each domain's reset passes through a two-flop reset synchronizer that is clocked in both directions. The raw reset reaches only the synchronizer's first register. The second drives the synchronous resets, the clock-gate enables and the gates of the valid, ready and acknowledge outputs, so all their paths are timed normally. Every valid, ready and acknowledge output, and ``cfg_rdata``, is 0 while its domain's synchronized reset is asserted. With ``test_mode`` at 1 the synchronizer is bypassed and the raw reset drives the same logic. The interface document gives each reset's effect and minimum length.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. Every register except the reset synchronizers is scanned, in 16 chains balanced within 10% and stitched by location, with a lockup latch where a chain changes clock. Clock gates are ICG cells whose test enable is ``scan_en``. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset or none.
+The modes are ``func`` and ``shift``. The ``shift`` mode times scan shift and capture: ``test_mode`` is 1 throughout, ``scan_en`` is 1 in shift and 0 in capture, and both clocks run at 100 MHz. Every register except the reset synchronizers is scanned, in 16 chains balanced within 10% and stitched by location, with a lockup latch where a chain changes clock. Clock gates are ICG cells whose test enable is ``scan_en``. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset or none.
+
+Scan test
+^^^^^^^^^
+
+The tester drives ``clk`` and ``cfg_clk`` from one 100 MHz source, in phase at the pins, and both clocks pulse in every shift cycle. In shift the scan path crosses between the clocks only through lockup latches, and ``scan_in`` and ``scan_en`` reach registers of both clocks. These paths are timed for setup and hold in ``shift``.
+
+A capture cycle pulses exactly one of the two clocks and holds the other low, so the ``clk`` and ``cfg_clk`` domains are captured in separate cycles. The register handshake's paths between the domains (the request level and fields into the register file, the acknowledge and read data back to the register port) are then launched at the last shift edge and captured by the other clock at least one period later. They keep their setup check at 10 ns, and ``shift`` drops only their hold check into the other clock.
+
+Capture with both clocks in one cycle would need the two trees balanced within the margin of these short paths, and route-4 leaves none. Timed in ``shift`` with its sign-off parasitics, route-4 clocks its ``cfg_clk`` registers 222 ps (SS), 168 ps (TT) and 138 ps (FF) ahead of the mean of the ``clk`` registers, and with both clocks pulsed together the worst hold slacks of the handshake paths are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``cfg_clk`` to ``clk``
+     - ``clk`` to ``cfg_clk``
+   * - SS
+     - -234.2 ps
+     - +270.7 ps
+   * - TT
+     - -181.7 ps
+     - +201.6 ps
+   * - FF
+     - -160.0 ps
+     - +157.9 ps
+
+A delay at the ``cfg_clk`` root adds to one direction what it takes from the other, and the 5% derates on the added cells cost a further tenth of it, so no delay meets both directions at FF.
+
+``scan_en`` has the tester's input budget given in the interface document. Counted from the mean clock arrival of ``clk``, its buffer tree must bring it to every scan flop and clock gate after that register's own clock edge plus its hold time and the hold uncertainty, and, after the 2 ns of the budget, before the next edge less setup time and setup uncertainty.
 
 Floorplan
 ---------
@@ -338,3 +367,84 @@ The self-checking testbench ``tb/arno_sda_tb.sv`` was written from this specific
      - extreme lambda and rates, costs at 2^24 - 1
 
 The project's own scripts cover what the ``signoff`` command does not: a scan shift simulation through every chain, a four-state Icarus simulation of the netlist in which no control output is unknown after reset, the SLVT share of instances, the floorplan and scan targets of the placed database, and the clock tree's insertion delay and skew.
+
+Back-end unit bench
+^^^^^^^^^^^^^^^^^^^
+
+``tb/backend_tb.sv`` drives the walker, the evaluator with its cost banks and ``tree_output`` without the front end. The bench fills the statistics memory itself, holds ``tree_ready`` at 1 and runs the two CTUs that ``model/cycle_model.py --bench-input`` writes: a noise CTU with eight candidates at the registers' reset values, and a noise CTU with two candidates under rates that make every state split in two down to 8x8, which gives the longest tree of 511 codes. Every tree beat is compared with the reference model. For every parent the bench takes the lag that section "Tree walker and cost loop" bounds, the cycles from the last child's write (or from the arrival plus 3) to the parent's write less its contention, from the evaluator's issue, window and write events, and checks it against the evaluator's own slack counter. ``tb/run_backend_bench`` builds and runs the bench and compares the lags, parent by parent in issue order, with those that ``model/cycle_model.py --parents`` prints.
+
+.. list-table:: Run of ``tb/run_backend_bench`` on the RTL as frozen, with the change of ``sample_input``'s assertions
+   :header-rows: 1
+
+   * - figure
+     - noise CTU
+     - 511-code tree
+   * - walk, ``walk_start`` to ``emit_start``
+     - 1,651 cycles
+     - 1,651 cycles
+   * - emission, ``emit_start`` to the last beat
+     - 53 cycles, 4 beats
+     - 768 cycles, 26 beats
+   * - parents, agreeing with the cycle model in order, kind and lag
+     - 1,386 of 1,386
+     - 1,386 of 1,386
+   * - largest lag without contention
+     - 6 cycles
+     - 6 cycles
+   * - parents that arrive after their children were issued
+     - 1,363, each at a lag of 6
+     - 1,363, each at a lag of 6
+   * - parents that wait for a child in the window
+     - 23, at lags of 3 to 5
+     - 23, at lags of 3 to 5
+
+A parent that arrives late issues one cycle after its arrival at the earliest and is written eight cycles after its issue, so its lag without contention is 6 by construction, and the bound holds with no margin for it. With early termination off and depth limits that allow every existing option (``QT_MIN`` and ``BT_MIN`` at most 16, ``TT_MIN`` at most 32), the walker sends the same states with the same children for every CTU and the walk does not depend on the data, so these lags hold for every such CTU. Walks with early termination on or with tighter depth limits read fewer children and have not been enumerated. They rest on the RTL assertion in the bench runs alone.
+
+Fault cases of the bench and of the RTL checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tb/run_bench_cases`` builds the bench by hand with the sign-off bench's Verilator options and passes only if each of the following holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - expected outcome
+   * - 12 runs of ``test=tree_format`` from random register values (``+verilator+rand+reset+2``)
+     - no assertion of ``sample_input`` fires, since its checks start once a reset has acted
+   * - the same runs with the hold-off taken out (``tests/cases/bench_sample_input_unguarded.sed``)
+     - assertions of ``sample_input`` fire before the reset
+   * - ``scan_en`` raised for four cycles in functional traffic (``tests/cases/bench_scan_en_in_traffic.args``)
+     - the first error is ``sample_input``'s check that a lane pairs a candidate with its own original
+
+Assertions of ``stats_pack``, ``split_evaluator`` and ``satd_lane`` still fire from random register values before the reset has acted, so the random-start runs count the failures of ``sample_input`` alone and carry on past the others. ``tb/run_backend_bench`` fails on ``tests/cases/bench_parent_lags_bad.txt`` (one parent's lag changed) and on ``tests/cases/bench_backend_ctu_bad.txt`` (one code of a tree changed).
+
+Mutants that no port sequence shows
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Five mutants that the ``signoff`` mutants check draws survive every bench run. Each is argued below to leave every port unchanged under every sequence that the interface document allows, so no bench test is added for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - unit
+     - change
+     - why no port shows it
+   * - ``register_port``
+     - ``request`` falls in the cycle after it rose instead of holding until the acknowledge is seen, so the ``clk`` side performs one request more than once
+     - The requester holds the fields of an open request, so every repeat performs the same access. A new ``request`` pulse needs ``acknowledge_level`` at 0, and the access of the last pulse reaches the register file within three ``clk`` edges (2.8 ns) of its rise, before the ``cfg_clk`` edge (4 ns) at which ``cfg_ack`` rises. Every repeat therefore lies between the rise of ``cfg_req`` and the rise of ``cfg_ack``. A repeated write stores the same value, a read returns the register at its last access, and a repeated clearing write of ``STATUS`` differs only for a stream error found during the request, whose outcome the interface document leaves free.
+   * - ``sample_input``
+     - ``unit_valid`` loses its reset and takes the lane enables during a reset
+     - The first reset edge clears ``orig_count`` and ``pred_count``, so the lane enables are 0 from the second reset cycle on and ``unit_valid`` matches the unmutated design from then on. In the first reset cycle the SATD and statistics lanes hold their own valid stages in reset and drop the stale bits. A port reset of the minimum length of 8 ``clk`` cycles keeps ``rst`` asserted for at least six cycles, so only a shorter reset, which the interface does not allow, could show the change.
+   * - ``stats_pack``
+     - the condition that sets ``map_done`` is inverted, so a slot is marked full when its last word is written
+     - The flat bits of the squares that end at the CTU's last 8x8 are written five cycles after its last word in every bench run, so the slot is marked full at most five cycles early. The walker reads the flat map only when a state leaves it, and the first state leaves at least 14 cycles after the slot is marked full (walk start, rate set-up and the first leaf records), so every flat bit is written before it is read.
+   * - ``tree_walker``
+     - the reset value of the step's state count is 16 instead of 0
+     - The count differs only between a reset and the next ``walk_start``. In that time the walker loads its head register with an empty pick and marks it valid, but nothing leaves it before phase ``WALK``, the step does not advance while it is at its last value, which the reset sets, and ``walk_start`` reloads the count, the map, the step and the head's valid bit before every walk.
+   * - ``tree_output``
+     - the search for the first split child of a node also looks at child positions beyond the node's child count
+     - For a binary split, positions 2 and 3 repeat children 0 and 1, and for a ternary split position 3 repeats child 2, so each extra position reads the bank and address of a real child that the node has just read. Its code is therefore the code of a real child, and since the real children come first in the search, the first split child and the number of codes sent are unchanged. Nothing else reads the banks during emission. The equivalence proof cuts the banks out, sees the extra data as free and cannot show this.
+
+The five cycles and the 14 cycles are the figures that ``tb/run_bench_cases`` prints from a hand build of the bench with ``tb/slot_timing_probe.sv`` bound in, over the runs ``workload``, ``random``, ``backpressure``, ``flat``, ``tree_format``, ``saturation`` and ``early_term``. Both come from fixed pipelines and sequences, not from the data.

@@ -392,8 +392,17 @@ module sample_input #(
     assign unit_slot[j]      = slot_store;
   end
 
+  // checks start once a reset has acted, since the state before it is whatever power-up left
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!orig_fire || orig_target < 2'(DEPTH))
       else $error("sample_input: original queue overrun");
       assert (!pred_fire || pred_target < 2'(DEPTH))
