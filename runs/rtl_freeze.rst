@@ -58,7 +58,7 @@ Changes after the freeze
    * - 1133682
      - ``tree_first`` and ``tree_last`` come from registers on the free clock that reset clears and the output register's enable loads
      - ``scripts/four_state_sim`` failed 4 of 12 on the synthesized netlist of the first pass: both outputs were X after reset while ``tree_valid`` was 0
-   * - (uncommitted)
+   * - 984ab51
      - the assertions of ``sample_input`` are checked only once a reset has acted, through a register ``reset_seen`` that starts at 0, is set by ``rst`` and is read by the assertions alone
      - a hand build of the bench started from random register values (``+verilator+rand+reset+2``) failed in ``sample_input``'s assertions at time 0, before the reset had acted; ``tb/run_bench_cases`` gives 14 such failures in 12 random-start runs with the hold-off removed and none with it
 
