@@ -65,7 +65,7 @@ $(BUILD)/1_synth.v: $(STAMP)/synth
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(STAMP)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v constraints/func.sdc $(FLOW_TCL) flow/floorplan.tcl flow/taps.tcl flow/pdn.tcl $(SCAN_TCL),$(ARNO_WIDTH) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/1_synth.v constraints/func.sdc $(FLOW_TCL) flow/floorplan.tcl flow/taps.tcl flow/grid.tcl flow/pdn.tcl $(SCAN_TCL),$(ARNO_WIDTH) $(DONT_USE_CELLS))
 
 $(BUILD)/2_floorplan.odb: $(STAMP)/floorplan
 	mkdir -p $(LOGS) $(BUILD)/reports
@@ -92,7 +92,7 @@ cts: $(BUILD)/4_cts.odb
 STAGE_TCL := $(FLOW_TCL) flow/reports.tcl flow/vt_share.tcl
 
 $(STAMP)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb constraints/func.sdc $(STAGE_TCL) flow/cts.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/3_place.odb constraints/func.sdc $(STAGE_TCL) flow/clone_gates.tcl flow/cts.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/4_cts.odb: $(STAMP)/cts
 	mkdir -p $(LOGS) $(BUILD)/reports

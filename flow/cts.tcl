@@ -9,6 +9,8 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+source flow/clone_gates.tcl
+
 # The SDC holds scan_en at 0, so placement left its 13,863 loads unbuffered. It is freed for one electrical
 # repair to get a buffer tree, then held again.
 unset_case_analysis [get_ports scan_en]

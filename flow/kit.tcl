@@ -50,6 +50,8 @@ proc set_kit_rules {} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
     set_dont_use $::env(DONT_USE_CELLS)
+    # synthesis maps no scan flop, but the repairs may size those that scan insertion swapped in
+    unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 }
 
 # after the clock tree the SDC's port budgets count from the registers' mean clock arrival
