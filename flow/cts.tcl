@@ -131,7 +131,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # The builder sizes the tree to Liberty's 320 ps, and OpenSTA holds clock pins to that too rather than to the
-# SDC's 60 ps. Each clock driver whose pins see over 55 ps at SS is upsized a step, for up to five rounds.
+# SDC's 60 ps. Each clock driver whose pins see over 45 ps at SS is upsized a step, for up to five rounds: on
+# route-4 the routed tree's worst pins came out at about twice the placement estimate.
 set clock_sizes {
     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
@@ -167,11 +168,11 @@ proc upsize_clock_drivers {limit} {
 }
 for {set round 1} {$round <= 5} {incr round} {
     estimate_parasitics -placement
-    lassign [upsize_clock_drivers 55] upsized left
-    puts "clock slew: round $round, $upsized drivers upsized, [llength $left] nets over 55 ps at their largest size"
+    lassign [upsize_clock_drivers 45] upsized left
+    puts "clock slew: round $round, $upsized drivers upsized, [llength $left] nets over 45 ps at their largest size"
     if {$upsized == 0} break
 }
-foreach entry $left { puts "clock slew: still over 55 ps: $entry" }
+foreach entry $left { puts "clock slew: still over 45 ps: $entry" }
 detailed_placement
 estimate_parasitics -placement
 
