@@ -1,5 +1,5 @@
 # times in ps, capacitances in fF
-# scan shift: the tester runs both clocks from one 100 MHz source, so they are timed together
+# scan shift and capture: the tester runs both clocks from one 100 MHz source, in phase at the pins
 
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -22,10 +22,10 @@ foreach sram {fakeram_256x128 fakeram7_256x32} {
 }
 
 # test controls
-# the tester holds test_mode high for the whole shift, which bypasses the reset synchronizers
+# the tester holds test_mode high through shift and capture, which bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is high for the whole shift, so every flop takes its scan input and the clock gates are open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as a tester input below, never held. With SE held at 1, OpenSTA disables the unconditional CLK to
+# GCLK arc of the ASAP7 clock gate, the only arc with a rising edge, and every register behind a gate goes unchecked.
 
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -37,13 +37,18 @@ source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 set cfg_edge [at_mean_arrival cfg_clk]
 
+# scan enable
+# the tester's budget, as on scan_in; the tree to the SE pins must fit between hold and setup of every flop and gate
+set_input_delay {*}$clk_edge -max 2000 [get_ports scan_en]
+set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
+
 # scan chains
 set_input_delay {*}$clk_edge -max 2000 [get_ports scan_in*]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max 2000 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
 
-# functional ports, which the tester holds or ignores during shift
+# functional ports, which the tester holds or ignores during shift and uses in capture
 set clk_inputs [get_ports {orig_valid orig_data* orig_first orig_ctu* pred_valid pred_data* pred_first pred_last pred_ctu* tree_ready}]
 set clk_outputs [get_ports {orig_ready pred_ready tree_valid tree_data* tree_first tree_last}]
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
@@ -58,11 +63,21 @@ set_output_delay {*}$cfg_edge -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 
 # resets
-# rst_n and cfg_rst_n stay asynchronous in shift. The tester holds them released, and with the synchronizers
-# bypassed they reach the flops' reset logic directly. A zero input delay keeps every input constrained.
+# rst_n and cfg_rst_n stay asynchronous in test. The tester holds them released, and with the synchronizers bypassed
+# each reaches its domain's synchronous resets, clock-gate enables and output gates directly. A zero input delay
+# keeps every input constrained.
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
 set_input_delay {*}$cfg_edge 0 [get_ports cfg_rst_n]
 # one shift cycle bounds both resets
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # a held reset has no hold requirement
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# clock crossings
+# A capture cycle pulses one clock, never both (specification, section "Scan test"), so no path between the clocks
+# is launched and captured by one edge while scan_en is low. The handshake registers keep their setup check into the
+# other clock and lose only the hold check. Shift paths between the clocks start at a lockup latch, scan_in or
+# scan_en and keep both checks.
+set_false_path -hold -from [get_cells {u_register_port.request*}] -to [get_clocks clk]
+# likewise the acknowledge and read data into cfg_clk
+set_false_path -hold -from [get_cells {u_register_file.acknowledge* u_register_file.read_data*}] -to [get_clocks cfg_clk]

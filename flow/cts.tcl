@@ -11,6 +11,37 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 source flow/clone_gates.tcl
 
+# In shift, scan_en is timed from the tester, and on route-4 the flops fed straight from its port buffer took it
+# 29 ps too early for hold at SS, which the flow's repair, on the functional SDC where scan_en is held, never
+# sees. Six buffers after the port buffer delay every SE pin; shift setup had 4.6 ns to spare.
+set scan_port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set port_buffer ""
+foreach iterm [$scan_port_net getITerms] {
+    if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
+}
+if {$port_buffer eq "" || [llength [$scan_port_net getITerms]] != 1} { error "scan_en has no single port buffer" }
+set scan_net [[$port_buffer findITerm Y] getNet]
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend scan_loads $iterm }
+}
+lassign [$port_buffer getLocation] scan_x scan_y
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set stage 0} {$stage < 6} {incr stage} {
+    set delay_buffer [odb::dbInst_create [ord::get_db_block] $delay_master scan_en_delay_$stage]
+    set delay_net [odb::dbNet_create [ord::get_db_block] scan_en_delay_$stage]
+    [$delay_buffer findITerm A] connect $scan_net
+    [$delay_buffer findITerm Y] connect $delay_net
+    $delay_buffer setLocation $scan_x $scan_y
+    $delay_buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells scan_en_delay_$stage]
+    set scan_net $delay_net
+}
+foreach iterm $scan_loads {
+    $iterm disconnect
+    $iterm connect $scan_net
+}
+
 # The SDC holds scan_en at 0, so placement left its 13,863 loads unbuffered. It is freed for one electrical
 # repair to get a buffer tree, then held again.
 unset_case_analysis [get_ports scan_en]

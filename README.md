@@ -64,9 +64,9 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make image` | picture of the placed design |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
-| `make signoff` | every stage from a clean checkout, then `scripts/run_signoff`: `signoff run signoff/arno_sda.toml` and the project's own checks of the layout (scan shift, four-state reset, clock tree, SLVT share and utilization, IR maps) |
+| `make signoff` | every stage from a clean checkout, then `scripts/run_signoff`: `signoff run signoff/arno_sda.toml` and the project's own checks of the layout (scan shift, four-state reset, clock tree, SLVT share and utilization, IR maps, floorplan and grid targets, the fault cases of the own checks) |
 
-`build/` holds every result and is not committed. `.ci/run` is the landing check: the model checks, `signoff run --only lock,design,bench,mutants`, the flow through the clock tree, `signoff run --early` on the placed database, the floorplan targets, `scripts/check_layout` on the clock-tree database and `tests/run_check_faults`, which shows the own checks failing on bad inputs. Through placement it took about 21 minutes on a clean clone (model 29 s, sign-off of sources 215 s, flow 880 s, early sign-off 101 s, floorplan targets 4 s), since every tool runs at a fixed thread count. The clock-tree steps were added later; the clock stage took about 35 minutes at 8 threads in cts-4, and the fault runner about 2 minutes.
+`build/` holds every result and is not committed. `.ci/run` is the landing check and the project's test command: the model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and grid targets (`make check-floorplan`) and `scripts/check_layout` on the placed database. The clock tree, routing and the own checks of the layout, with `tests/run_check_faults` showing each of them failing on a bad input, run in `make signoff`. Every tool runs at a fixed thread count.
 
 ## Documents
 
