@@ -182,3 +182,6 @@ four-state: $(BUILD)/1_synth.v
 # bump feed points for sign-off, from the outline
 bumps:
 	python3 scripts/bumps.py --width $(ARNO_WIDTH)
+
+# hand-off views of the final database
+include flow/views.mk
