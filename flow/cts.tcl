@@ -192,7 +192,11 @@ proc upsize_clock_drivers {limit} {
             lappend left [format "%s %.0f ps" [$net getName] $worst]
             continue
         }
+        # the SRAM clock buffers are dont_touch against timing repair, not against this
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
         $driver swapMaster [[ord::get_db] findMaster $next]
+        $driver setDoNotTouch $held
         incr upsized
     }
     list $upsized $left
