@@ -55,7 +55,7 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
 # The tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the registers. Their clock
-# pins leave the net here and come back below, one buffer level down from the leaf nearest each SRAM.
+# pins leave the net here and come back below, on the register tree near each SRAM.
 set srams_clocked {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -208,6 +208,40 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$upsized == 0} break
 }
 foreach entry $left { puts "clock slew: still over 45 ps: $entry" }
+detailed_placement
+estimate_parasitics -placement
+
+# On the routed tree an SRAM clocked a buffer later than its registers lost that time on its 240 ps read path
+# (-90 ps into u_tree_output at SS after the tree, where the builder had put eight delay buffers ahead of the
+# ungated registers). Each SRAM's first buffer is moved up the tree, a driver at a time, until the SRAM is
+# clocked at least 40 ps ahead of the registers' mean at SS; the read path gains what the SRAM's inputs lose.
+proc sta_ps {seconds} { sta::time_sta_ui $seconds }
+proc sram_latency {inst} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise]
+    sta_ps [dict get $found clk slow]
+}
+set register_mean [mean_clock_arrival clk slow]
+foreach entry $srams_clocked {
+    set inst [lindex $entry 0]
+    set suffix [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+    set trunk [[ord::get_db_block] findInst sram_clkdrv_$suffix]
+    set moves 0
+    while {[sram_latency $inst] > $register_mean - 40} {
+        set driver [net_driver [[$trunk findITerm A] getNet]]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+        $trunk setDoNotTouch 0
+        [$trunk findITerm A] disconnect
+        [$trunk findITerm A] connect $parent
+        $trunk setDoNotTouch 1
+        estimate_parasitics -placement
+        incr moves
+    }
+    puts [format "clock tree: %s at %.1f ps against the register mean of %.1f ps at SS, %d levels up" \
+        [$inst getName] [sram_latency $inst] $register_mean $moves]
+}
 detailed_placement
 estimate_parasitics -placement
 
