@@ -116,6 +116,16 @@ $(STAMP)/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMP)/route
 	STAGE=detail_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# repair on extracted parasitics after detailed route; a trial stage, outside the chain to final (runs/eco.rst)
+.PHONY: eco
+eco: $(BUILD)/5_3_eco.odb
+
+$(STAMP)/eco: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/eco.tcl,$(DONT_USE_CELLS))
+
+$(BUILD)/5_3_eco.odb: $(STAMP)/eco
+	STAGE=eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
 # fill, final database and DEF
 final: $(BUILD)/6_final.odb
 

@@ -1,0 +1,29 @@
+Repair after detailed route (eco-1)
+===================================
+
+The whole sign-off of route-4 found 108 pins over Liberty's 320 ps slew at SS, 25 register clock pins over 60 ps at TT, setup -58.1 ps at SS and hold -6.6 ps at FF, all on extracted parasitics, while the flow repairs only on placement and global-route estimates. ``flow/eco.tcl`` (``make eco``) is the stage that repairs on the routed database: OpenRCX extraction in a session of its own (extracting in the working session stripped all 210,379 router patches from the database), repair of clock-net slew, ``repair_design``, setup repair with the bound used after global route, hold repair with 5 ps of margin, the SLVT cap, placement of new and resized cells with the others locked, removal of the wires of every net whose pins changed or whose cells moved, incremental global route and detailed route, then a second extraction and a report. It stops on any router violation or failed extraction.
+
+It was run on a copy of route-4's ``5_2_route.odb`` at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-4, stage's own extraction
+     - after the repairs, before routing (estimates)
+   * - setup WNS at SS
+     - -58.1 ps
+     - -14.3 ps
+   * - setup TNS at SS
+     - -7.9 ns
+     - about -0.15 ns, 47 endpoints
+   * - hold WNS at FF
+     - -6.6 ps
+     - +5.0 ps
+   * - pins over 320 ps, SS or FF
+     - 136
+     - not measured before routing
+
+The repairs added 1,451 cells (1,362 of them hold buffers, 31 copies of clock drivers that already had the largest size) and changed the master of 1,173, and 4,216 nets lost their wires. The detailed route then ran at the pace and memory of a route from scratch: 20% of its first pass in 3 min 49 s at 35.6 GB, with 39 GB free at its start. It was stopped there to keep the machine's memory, so the stage has no routed result, no violation count and no sign-off figures.
+
+Open: ``detailed_route`` in a new session routes every net again; it reroutes only what changed when it runs a second time in the session that routed the design, as the stock flow's antenna loop does. The stage must therefore move into the detailed-route session, with the extraction still in a session of its own. The copies of clock drivers shifted skew and doubled the hold endpoints (470 to 1,084) against a run without them. Until then the stage stands outside the chain to the final database.
