@@ -3,6 +3,7 @@ source flow/kit.tcl
 source flow/vt_share.tcl
 source flow/reports.tcl
 source flow/supplies.tcl
+source flow/extraction.tcl
 load_stage $build/5_2_route.odb {slow fast} 1
 set block [ord::get_db_block]
 set reports $build/reports
@@ -10,26 +11,6 @@ file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 if {![grt::have_routes]} { error "5_2_route.odb holds no global route" }
-
-# OpenRCX reorders the wire of every net it extracts and drops the router's patches, so each extraction runs
-# in a session of its own on a saved database, and this session keeps its wires as routed
-proc read_extracted {odb spef} {
-    global platform
-    file delete $spef
-    set script [join [list \
-        [list read_db $odb] \
-        {define_process_corner -ext_model_index 0 X} \
-        [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules] \
-        [list write_spef $spef]] \n]
-    exec openroad -no_init -exit -threads $::env(NUM_CORES) \
-        << "if {\[catch {\n$script\n} message\]} { puts stderr \$message; exit 1 }" >@ stdout 2>@ stderr
-    if {![file exists $spef]} { error "extraction of $odb wrote no $spef" }
-    foreach corner $::corners {
-        read_spef -corner $corner $spef
-    }
-    # the port budgets count from the registers' mean clock arrival, which moves with the extracted wires
-    read_constraints
-}
 
 # worst slew and pins over 60 ps on each clock net, at either corner
 proc clock_net_slews {} {
@@ -335,7 +316,7 @@ proc named_nets {text} {
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
         tee -variable router_log [list detailed_route \
-            -output_drc $reports/5_3_eco_drc.rpt \
+            -output_drc $reports/5_3_eco_route_drc.rpt \
             -output_maze $build/5_3_maze.log \
             -droute_end_iter 20 \
             -or_seed 42 \
@@ -348,11 +329,11 @@ for {set attempt 1} {1} {incr attempt} {
     puts "route: attempt $attempt stopped on DRT-1231, [unroute $nets] more wires removed"
 }
 set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} { error "$violations router violations left after the ECO route, see $reports/5_3_eco_drc.rpt" }
+if {$violations > 0} { error "$violations router violations left after the ECO route, see $reports/5_3_eco_route_drc.rpt" }
 
 connect_supplies
-save_stage 5_3_eco
+save_stage 5_3_eco_route
 
-read_extracted $build/5_3_eco.odb $build/5_3_eco.spef
-report_eco 5_3_eco.rpt
+read_extracted $build/5_3_eco_route.odb $build/5_3_eco_route.spef
+report_eco 5_3_eco_route.rpt
 report_stage_paths 5_3

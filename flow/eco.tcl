@@ -1,0 +1,85 @@
+# setup repair on the routed database's extracted parasitics by threshold-voltage swaps alone
+source flow/kit.tcl
+source flow/vt_share.tcl
+source flow/reports.tcl
+source flow/extraction.tcl
+load_stage $build/5_2_route.odb {slow fast} 1
+set reports $build/reports
+file mkdir $reports
+
+read_extracted $build/5_2_route.odb $build/5_2_route.spef
+report_stage 5_3_extracted.rpt
+report_stage_paths 5_3_extracted
+
+# The flavors of a cell share its footprint and pins, so a swap leaves every wire in place and the database
+# needs no new route; sizing, buffering and moves would each need one. repair_timing -sequence vt_swap
+# crashed here (signal 11), so each round swaps every LVT and RVT cell on the failing paths to its SLVT twin.
+proc swap_failing_paths {} {
+    set chosen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+            dict set chosen $inst ${stem}SL
+        }
+    }
+    # the paths go stale once a master changes, so the swaps follow the search
+    return [swap_masters $chosen]
+}
+
+proc swap_masters {chosen} {
+    set swapped 0
+    dict for {inst name} $chosen {
+        set twin [[ord::get_db] findMaster $name]
+        if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} continue
+        $inst swapMaster $twin
+        incr swapped
+    }
+    return $swapped
+}
+
+for {set round 1} {$round <= 20} {incr round} {
+    set swapped [swap_failing_paths]
+    puts [format "vt swap: round %d, %d cells to SLVT, setup WNS %.1f ps at SS, SLVT share %.1f%%" $round $swapped \
+        [sta::worst_slack -corner slow -max] [expr {100 * [vt_share]}]]
+    if {$swapped == 0 || [vt_share] > 0.26} break
+}
+
+# Hold misses at either corner get the reverse: cells on the failing path step down a flavor (SLVT to LVT,
+# LVT to RVT) where their own setup slack at SS is over 30 ps.
+proc slow_failing_paths {corner} {
+    # a slack query drops the search's paths, so the pins are gathered first
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        lappend pins {*}[[$path_end path] pins]
+    }
+    set chosen [dict create]
+    foreach pin $pins {
+        if {![$pin is_driver]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} continue
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack eq "" || $setup_slack < 30} continue
+        dict set chosen $inst ${stem}[expr {$flavor eq "SL" ? "L" : "R"}]
+    }
+    return [swap_masters $chosen]
+}
+
+for {set round 1} {$round <= 10} {incr round} {
+    set swapped [expr {[slow_failing_paths slow] + [slow_failing_paths fast]}]
+    puts [format "vt swap: hold round %d, %d cells slowed, hold WNS %.1f ps at SS and %.1f ps at FF, setup WNS %.1f ps" \
+        $round $swapped [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -max]]
+    if {$swapped == 0} break
+}
+
+set before [vt_share]
+set swapped [cap_slvt_share 0.26]
+puts [format "SLVT share %.1f%%, %d cells swapped to LVT, now %.1f%%" [expr {100 * $before}] $swapped [expr {100 * [vt_share]}]]
+
+save_stage 5_3_eco
+report_stage 5_3_eco.rpt
+report_stage_paths 5_3
