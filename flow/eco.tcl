@@ -15,11 +15,12 @@ report_stage_paths 5_3_extracted
 # needs no new route; sizing, buffering and moves would each need one. repair_timing -sequence vt_swap
 # crashed here (signal 11), so each round swaps every LVT and RVT cell on the failing paths to its SLVT twin.
 proc swap_failing_paths {} {
+    set clock [clock_cells]
     set chosen [dict create]
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
         foreach pin [[$path_end path] pins] {
             set inst [sta::sta_to_db_inst [$pin instance]]
-            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock $inst]} continue
             set master [[$inst getMaster] getName]
             if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
             dict set chosen $inst ${stem}SL
@@ -27,6 +28,17 @@ proc swap_failing_paths {} {
     }
     # the paths go stale once a master changes, so the swaps follow the search
     return [swap_masters $chosen]
+}
+
+# the paths' pins include their clock paths, whose buffers stay as built
+proc clock_cells {} {
+    set cells [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set cells [$iterm getInst] 1 }
+        }
+    }
+    return $cells
 }
 
 proc swap_masters {chosen} {
@@ -40,7 +52,7 @@ proc swap_masters {chosen} {
     return $swapped
 }
 
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$round <= 40} {incr round} {
     set swapped [swap_failing_paths]
     puts [format "vt swap: round %d, %d cells to SLVT, setup WNS %.1f ps at SS, SLVT share %.1f%%" $round $swapped \
         [sta::worst_slack -corner slow -max] [expr {100 * [vt_share]}]]
@@ -55,11 +67,12 @@ proc slow_failing_paths {corner} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
         lappend pins {*}[[$path_end path] pins]
     }
+    set clock [clock_cells]
     set chosen [dict create]
     foreach pin $pins {
         if {![$pin is_driver]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock $inst]} continue
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} continue
         set setup_slack [get_property $pin slack_max]
