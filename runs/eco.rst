@@ -27,3 +27,46 @@ It was run on a copy of route-4's ``5_2_route.odb`` at 8 threads.
 The repairs added 1,451 cells (1,362 of them hold buffers, 31 copies of clock drivers that already had the largest size) and changed the master of 1,173, and 4,216 nets lost their wires. The detailed route then ran at the pace and memory of a route from scratch: 20% of its first pass in 3 min 49 s at 35.6 GB, with 39 GB free at its start. It was stopped there to keep the machine's memory, so the stage has no routed result, no violation count and no sign-off figures.
 
 Open: ``detailed_route`` in a new session routes every net again; it reroutes only what changed when it runs a second time in the session that routed the design, as the stock flow's antenna loop does. The stage must therefore move into the detailed-route session, with the extraction still in a session of its own. The copies of clock drivers shifted skew and doubled the hold endpoints (470 to 1,084) against a run without them. Until then the stage stands outside the chain to the final database.
+
+Threshold-voltage swaps after detailed route (eco-2)
+----------------------------------------------------
+
+Since a flavor swap keeps a cell's footprint and pins, it needs no new route, and ``flow/eco.tcl`` is now the stage in the chain to the final database (``make eco``): extraction in its own session, then rounds that swap every LVT and RVT cell on the failing setup paths at SS to its SLVT twin, then rounds that step cells on failing hold paths at SS or FF down a flavor where their own setup slack is over 30 ps, then the SLVT cap. ``repair_timing -sequence vt_swap`` crashed on this database (signal 11), and a slack query inside the loop over a search's paths crashed OpenSTA (signal 6), so the paths' pins are gathered first and the swaps made after each search.
+
+On route-4's routed database (own OpenRCX extraction at SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS at SS (ps)
+     - TNS (ns)
+     - hold WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - SLVT cells
+   * - route-4 as routed
+     - -58.1
+     - -7.9
+     - -3.3
+     - -6.6
+     - 18,777
+   * - swaps on every cell of the paths, 20 rounds
+     - +0.7
+     - 0.0
+     - -11.1
+     - -6.6
+     - 21,298
+   * - the same with hold rounds
+     - 0.0
+     - 0.0
+     - -25.8
+     - -20.7
+     - 21,253
+   * - clock-network cells left alone, 20 rounds with hold rounds (committed, with 40 rounds)
+     - -10.7
+     - -0.01
+     - -0.4
+     - -6.6
+     - 21,328
+
+The first two rows swapped clock buffers too, since a path's pins include its clock path, and the clock tree's skew moved with them. With the clock network left alone, setup gained 47 ps and hold at SS 3 ps; the miss at FF is on a path whose cells have no setup slack to give.

@@ -186,3 +186,48 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - 
      - ``scan_flop_sizing.rst``
+   * - eco-1
+     - repair with new cells on route-4's routed database; route stopped
+     - -14.3 (estimate)
+     - -0.15
+     - 5.0
+     - 
+     - 
+     - 
+     - ``eco.rst``
+   * - place-5
+     - new grid, scan flops sizable
+     - -24.2
+     - -1.24
+     - 
+     - 
+     - 
+     - 
+     - ``closure.rst``
+   * - cts-6a
+     - clock tree of place-5, gate clones, SRAMs a buffer below a leaf
+     - -90.1
+     - -19.2
+     - 4.0
+     - 
+     - 
+     - 
+     - ``closure.rst``
+   * - cts-7
+     - clock tree of place-5, gate clones, SRAMs moved up the tree
+     - -32.7
+     - -4.0
+     - 4.9
+     - 
+     - 
+     - 
+     - ``closure.rst``
+   * - grt-5
+     - global route of cts-7, slew, load, setup and hold repair
+     - -35.3
+     - -6.8
+     - 5.0
+     - 0
+     - 
+     - 
+     - ``closure.rst``
