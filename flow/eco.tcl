@@ -59,36 +59,6 @@ for {set round 1} {$round <= 40} {incr round} {
     if {$swapped == 0 || [vt_share] > 0.26} break
 }
 
-# Hold misses at either corner get the reverse: cells on the failing path step down a flavor (SLVT to LVT,
-# LVT to RVT) where their own setup slack at SS is over 30 ps.
-proc slow_failing_paths {corner} {
-    # a slack query drops the search's paths, so the pins are gathered first
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-        lappend pins {*}[[$path_end path] pins]
-    }
-    set clock [clock_cells]
-    set chosen [dict create]
-    foreach pin $pins {
-        if {![$pin is_driver]} continue
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock $inst]} continue
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} continue
-        set setup_slack [get_property $pin slack_max]
-        if {$setup_slack eq "" || $setup_slack < 30} continue
-        dict set chosen $inst ${stem}[expr {$flavor eq "SL" ? "L" : "R"}]
-    }
-    return [swap_masters $chosen]
-}
-
-for {set round 1} {$round <= 10} {incr round} {
-    set swapped [expr {[slow_failing_paths slow] + [slow_failing_paths fast]}]
-    puts [format "vt swap: hold round %d, %d cells slowed, hold WNS %.1f ps at SS and %.1f ps at FF, setup WNS %.1f ps" \
-        $round $swapped [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -max]]
-    if {$swapped == 0} break
-}
-
 set before [vt_share]
 set swapped [cap_slvt_share 0.26]
 puts [format "SLVT share %.1f%%, %d cells swapped to LVT, now %.1f%%" [expr {100 * $before}] $swapped [expr {100 * [vt_share]}]]
