@@ -161,44 +161,6 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# An SRAM clocked a buffer later than its registers lost that time on its 240 ps read path (-90 ps into
-# u_tree_output at SS after the tree, where the builder had put eight delay buffers ahead of the ungated
-# registers). Each SRAM's first buffer is moved up the tree, a driver at a time, until the SRAM is clocked at
-# least 40 ps ahead of the registers' mean at SS; the read path gains what the SRAM's inputs lose. This comes
-# before the drivers are sized, since it lengthens the wires of the SRAM's own first net.
-proc sta_ps {seconds} { sta::time_sta_ui $seconds }
-proc sram_latency {inst} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise]
-    sta_ps [dict get $found clk slow]
-}
-set register_mean [mean_clock_arrival clk slow]
-foreach entry $srams_clocked {
-    set inst [lindex $entry 0]
-    set suffix [string map {\\ {} [ _ ] _ . _} [$inst getName]]
-    set trunk [[ord::get_db_block] findInst sram_clkdrv_$suffix]
-    set moves 0
-    while {[sram_latency $inst] > $register_mean - 40} {
-        set driver [net_driver [[$trunk findITerm A] getNet]]
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
-        set parent [[$driver findITerm A] getNet]
-        $trunk setDoNotTouch 0
-        [$trunk findITerm A] disconnect
-        [$trunk findITerm A] connect $parent
-        # beside the driver it now shares a net with, so that the long wire is its own and not the tree's
-        lassign [$driver getLocation] driver_x driver_y
-        $trunk setLocation $driver_x $driver_y
-        $trunk setDoNotTouch 1
-        estimate_parasitics -placement
-        incr moves
-    }
-    puts [format "clock tree: %s at %.1f ps against the register mean of %.1f ps at SS, %d levels up" \
-        [$inst getName] [sram_latency $inst] $register_mean $moves]
-}
-detailed_placement
-estimate_parasitics -placement
-
 # The builder sizes the tree to Liberty's 320 ps, and OpenSTA holds clock pins to that too rather than to the
 # SDC's 60 ps. Each clock driver whose pins see over 45 ps at SS is upsized a step, for up to five rounds: on
 # route-4 the routed tree's worst pins came out at about twice the placement estimate.
@@ -246,6 +208,40 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$upsized == 0} break
 }
 foreach entry $left { puts "clock slew: still over 45 ps: $entry" }
+detailed_placement
+estimate_parasitics -placement
+
+# On the routed tree an SRAM clocked a buffer later than its registers lost that time on its 240 ps read path
+# (-90 ps into u_tree_output at SS after the tree, where the builder had put eight delay buffers ahead of the
+# ungated registers). Each SRAM's first buffer is moved up the tree, a driver at a time, until the SRAM is
+# clocked at least 40 ps ahead of the registers' mean at SS; the read path gains what the SRAM's inputs lose.
+proc sta_ps {seconds} { sta::time_sta_ui $seconds }
+proc sram_latency {inst} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise]
+    sta_ps [dict get $found clk slow]
+}
+set register_mean [mean_clock_arrival clk slow]
+foreach entry $srams_clocked {
+    set inst [lindex $entry 0]
+    set suffix [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+    set trunk [[ord::get_db_block] findInst sram_clkdrv_$suffix]
+    set moves 0
+    while {[sram_latency $inst] > $register_mean - 40} {
+        set driver [net_driver [[$trunk findITerm A] getNet]]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+        $trunk setDoNotTouch 0
+        [$trunk findITerm A] disconnect
+        [$trunk findITerm A] connect $parent
+        $trunk setDoNotTouch 1
+        estimate_parasitics -placement
+        incr moves
+    }
+    puts [format "clock tree: %s at %.1f ps against the register mean of %.1f ps at SS, %d levels up" \
+        [$inst getName] [sram_latency $inst] $register_mean $moves]
+}
 detailed_placement
 estimate_parasitics -placement
 
