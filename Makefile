@@ -38,7 +38,7 @@ export SCAN_REQUIRED := $(if $(shell git ls-files flow/scan_insert.tcl 2>/dev/nu
 FLOW_TCL := flow/kit.tcl flow/outline.tcl
 .PHONY: FORCE
 
-.PHONY: synth floorplan place cts grt route eco eco-route final gds image clean-flow
+.PHONY: synth floorplan place cts grt route eco eco-route final gds image image-final clean-flow
 
 # synthesis
 ORFS_WORK := $(CURDIR)/build/flow/orfs
@@ -171,6 +171,12 @@ image: $(BUILD)/3_place.png
 
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl flow/image.py
 	STAGE=image $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/image.log
+
+# layout picture of the final routed design
+image-final: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image_final.tcl flow/image.py
+	STAGE=image_final $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/image_final.log
 
 clean-flow:
 	rm -rf build/flow/orfs $(STAMP)

@@ -14,6 +14,16 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 connect_supplies
 
+# Verilog keeps instances and nets in one namespace, so a net named like an instance gets a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename "[$net getName]_net"
+    incr renamed
+}
+puts "nets renamed: $renamed"
+
 # the database and DEF are written before any extraction, which would drop the router's patches
 save_stage 6_final
 write_def $build/6_final.def

@@ -1,10 +1,12 @@
-# klayout -zz -r flow/image.py -rd def_file=DEF -rd png=PNG
+# klayout -zz -r flow/image.py -rd def_file=DEF -rd png=PNG [-rd routed=1]
 import os
 
 import klayout.db as db
 import klayout.lay as lay
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
+
+routed = globals().get("routed", "0") == "1"
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -27,7 +29,7 @@ config.layer_map = db.LayerMap.from_string("\n".join([
     "M5.PIN : 50/251",
     "M6.PIN : 60/251",
     "M9 : 90/0",
-]))
+] + (["M%d : %d/0" % (level, level * 10) for level in range(2, 9)] if routed else [])))
 
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
@@ -43,6 +45,11 @@ styles = [
     (236, 0, 0xe0a000, 9),
     (235, 0, 0x9a9a9a, 1),
 ]
+# signal metals under the pins, lower layers lighter
+# a routed picture leaves out the cell outlines, which would cover the wires
+if routed:
+    wires = [(20, 0x9090d0), (30, 0x70b070), (40, 0x6080c0), (50, 0xd0a050), (60, 0xb070c0), (70, 0x40a0a0), (80, 0xa0a0a0)]
+    styles = [(layer, 0, colour, 0 if layer < 80 else 1) for layer, colour in wires] + [style for style in styles if style[0] != 235]
 for layer, datatype, colour, dither in styles:
     node = lay.LayerPropertiesNode()
     node.source = "%d/%d@1" % (layer, datatype)

@@ -7,7 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
-SRAM_MODELS = sorted((ROOT / "tb" / "models").glob("*.sv"))
+SRAM_MODELS = [ROOT / "tb" / "models" / f"{name}.sv" for name in ("fakeram_256x128", "fakeram7_256x32")]
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 

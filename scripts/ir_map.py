@@ -4,11 +4,18 @@ import argparse
 import csv
 import struct
 import sys
+import tomllib
 import zlib
 from pathlib import Path
 
 SUPPLY_V = 0.7
 PIXEL_UM = 1.0
+ZOOM = 4
+LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "arno_sda.limits.toml"
+# 3 x 5 digits for the scale
+DIGITS = {"0": "111101101101111", "1": "010110010010111", "2": "111001111100111", "3": "111001111001111",
+          "4": "101101111001001", "5": "111100111001111", "6": "111100111101111", "7": "111001001001001",
+          "8": "111101111101111", "9": "111101111001111", "m": "000111111101101", "V": "101101101101010"}
 
 
 def fail(message):
@@ -80,6 +87,47 @@ def draw(net, nodes, output, scale_mv):
     pixels = [[(255, 255, 255)] * width for _ in range(height)]
     for (column_index, row_index), drop in worst.items():
         pixels[height - 1 - row_index][column_index] = colour(drop * 1000 / scale_mv)
+    pixels = [[rgb for rgb in row for _ in range(ZOOM)] for row in pixels for _ in range(ZOOM)]
+    width *= ZOOM
+    height *= ZOOM
+
+    # feed points of the bumps: black for this net, grey for the other
+    with open(LIMITS, "rb") as stream:
+        sources = tomllib.load(stream).get("power", {}).get("sources", {})
+    if not sources:
+        fail(f"no [power] sources in {LIMITS}")
+    for name, points in sources.items():
+        ink = (0, 0, 0) if name == net else (150, 150, 150)
+        for _, x, y in points:
+            column = int(x / PIXEL_UM * ZOOM)
+            row = height - 1 - int(y / PIXEL_UM * ZOOM)
+            for dy in range(-2, 3):
+                for dx in range(-2, 3):
+                    if 0 <= row + dy < height and 0 <= column + dx < width:
+                        pixels[row + dy][column + dx] = ink
+
+    # scale under the map: the colour ramp from 0 to scale_mv, a tick and a label every 2 mV
+    bar = [[(255, 255, 255)] * width for _ in range(60)]
+    ramp = width - 80
+    for column in range(ramp):
+        for row in range(8, 28):
+            bar[row][40 + column] = colour(column / (ramp - 1))
+    for millivolts in range(0, int(scale_mv) + 1, 2):
+        column = 40 + int(millivolts / scale_mv * (ramp - 1))
+        for row in range(28, 34):
+            bar[row][column] = (0, 0, 0)
+        label = f"{millivolts}" + ("mV" if millivolts + 2 > scale_mv else "")
+        left = column - len(label) * 8 // 2
+        for index, character in enumerate(label):
+            for bit, value in enumerate(DIGITS[character]):
+                if value == "1":
+                    for dy in range(2):
+                        for dx in range(2):
+                            row, col = 38 + (bit // 3) * 2 + dy, left + index * 8 + (bit % 3) * 2 + dx
+                            if 0 <= col < width:
+                                bar[row][col] = (0, 0, 0)
+    pixels += bar
+    height += len(bar)
     write_png(output, width, height, pixels)
     worst_mv = 1000 * max(worst.values())
     print(f"{net}: worst drop {worst_mv:.2f} mV ({100 * worst_mv / 1000 / SUPPLY_V:.2f}% of {SUPPLY_V} V) "
