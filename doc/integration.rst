@@ -62,7 +62,7 @@ Each pad spans x - 8 to x + 8 and y - 8 to y + 8. The bumps next to the cost ban
 
 No top-level grid lies between the bumps and the block's mesh, so the whole static drop budget of 3% belongs to the block. The specification sets that budget at 1.25 times the workload's power, which is 2.4% at the workload's power. The analysis solves a linear resistor network fed at a fixed voltage, with each instance drawing a fixed current, so the drop is proportional to the current. The columns at 1.25 times are therefore the workload figures times 1.25.
 
-.. table:: Static IR drop, worst point of each rail in percent of 0.7 V, at 1.0 and 1.25 times the workload's power. The route-4 rows are replaced by the final run's figures.
+.. table:: Static IR drop, worst point of each rail in percent of 0.7 V, at 1.0 and 1.25 times the workload's power.
 
    ========================  ==========================  ========  ========  =========  =========
    grid                      run                         VDD 1.0   VSS 1.0   VDD 1.25   VSS 1.25
@@ -70,9 +70,10 @@ No top-level grid lies between the bumps and the block's mesh, so the whole stat
    limit                     specification               2.4       2.4       3.0        3.0
    route-4 as routed         route-4, whole sign-off     2.75      3.62      3.44       4.53
    committed grid            route-4, own estimate       1.44      1.86      1.80       2.33
+   committed grid            route-5, whole sign-off     1.61      1.92      2.01       2.40
    ========================  ==========================  ========  ========  =========  =========
 
-The route-4 figures rest on the fixed SRAM powers and are estimates. In route-4 the worst drops lie under the west cost banks, 25.4 mV on VSS under bank 0 and 19.2 mV on VDD under bank 4. The committed grid has not yet been through the sign-off IR check, which needs the next routed database.
+All figures rest on the fixed SRAM powers and are estimates. In route-4 the worst drops lay under the west cost banks, 25.4 mV on VSS under bank 0 and 19.2 mV on VDD under bank 4. In route-5, with the committed grid, they are 13.45 mV on VSS at the southwest corner beside bank 0 and 11.24 mV on VDD. The bump currents and clock figures elsewhere in these notes are still those of route-4.
 
 Clocks
 ------

@@ -54,3 +54,50 @@ cts-6a ended at -90.1 ps of setup at SS. Its worst path ran from cost bank 2's r
 On route-4, before this pass, the check measured the clock gates 100.7 ps ahead of their registers on average and 179.9 ps at most (``u_sample_input.lane[0].u_gate_unit``, 415 registers), at SS on extracted parasitics.
 
 cts-8 is the same placement with the SRAM moves of commit beb172f, run beside the detailed route of this pass and stopped in its setup repair (iteration 370, at -47.5 ps) when the router needed the memory. Before repair, after the tree, it read -84.5 ps of setup and -76.7 ps of hold at SS, against cts-7's -104.6 and -98.5 ps. The tree's own nets no longer carry the SRAMs' wires, but the SRAMs' first nets do: the buffer at each SRAM's pins sees 79 to 164 ps of slew at its input at SS (banks 0, 1 and 4 to 7), which the largest buffer cannot drive down. A buffer midway on those nets is the next change. cts-8 was not routed.
+
+Route, post-route stage and sign-off (route-5)
+----------------------------------------------
+
+grt-5 ended at -35.3 ps of setup at SS with no overflow. Detailed route at 12 threads took 1 h 26 min in 7 iterations (38,158, 5,860, ..., 14, 0 violations), with a peak of 42.1 GB. The post-route stage (``flow/eco.tcl``) read -42.9 ps of setup and -13.4 ps of hold at FF on its own extraction and brought setup to +0.1 ps in 7 rounds of swaps, SLVT staying at 14.9%. A first version with hold rounds slowed 20 cells after which the timer read -582.5 ps of setup at SS while report_checks showed -2.24 ps; those rounds were dropped before the final database was written.
+
+The first whole sign-off started on that database stopped in the project's own checks: the six ``scan_en`` delay buffers shared their names with their nets, which Verilator refuses (and Verilog forbids). The final stage now renames such nets (6 on route-5), and the run was made again on the renamed database.
+
+``signoff run`` of route-5 (14 jobs, 54 min, from the checkout) ended ``SIGNOFF FAIL``: 24 groups passed; slack, clocks and electrical were open as pending lists them; crossings failed on ``rst_n`` and ``cfg_rst_n`` in shift mode, which reach registers through the test-mode bypass once ``scan_en`` is timed. The configuration now lists that crossing for shift mode (scheme other), and a crossings-only run with it is recorded below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-4
+     - route-5
+   * - setup WNS at SS, func
+     - -58.1 ps (591 endpoints)
+     - +0.1 ps
+   * - hold WNS at FF, func
+     - -6.6 ps (57 endpoints)
+     - -13.4 ps (17 endpoints)
+   * - hold WNS, shift
+     - -234 ps at SS
+     - -13.4 ps at FF
+   * - register clock pins over 60 ps at TT
+     - 25, worst 101.6 ps
+     - 3, worst 77.2 ps
+   * - pins over 320 ps at SS
+     - 108, worst 402 ps
+     - 78, worst 387.5 ps
+   * - IR drop at workload, VDD and VSS
+     - 2.75%, 3.62%
+     - 1.61%, 1.92%
+   * - clk skew at SS (own check)
+     - 107 ps
+     - 131.7 ps
+   * - power
+     - 79.7 mW
+     - 81.4 mW
+   * - placed cells, wire length
+     - 126,095, 779,030 um
+     - 125,981, 777,925 um
+
+Own checks on route-5: ``scan_shift_sim`` 16/16, ``four_state_sim`` 12/12, ``check_floorplan`` 14/14, ``check_layout`` 3/3, ``check_shift_coverage`` 3/3 (every register's active edge in shift at every corner, 41,202 of 41,210 D, SI and SE pins checked, 8 constant), ``tests/run_check_faults`` 6/6, ``check_clock_tree`` 6 passed and 6 failed (clock-pin slew at each mode and corner). ``four_state_sim`` first failed to compile, since the bench's clock-gate model in ``tb/models`` was loaded beside the kit's; the own simulations now load only the SRAM models.
+
+``signoff run --only crossings`` with the shift-mode entry, on the same route-5 database: crossings passed, with the note that the entry is listed with a reason and not verified (scheme other).

@@ -231,3 +231,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - 
      - ``closure.rst``
+   * - route-5
+     - detailed route of grt-5, post-route swaps, fill, GDS, whole sign-off (extracted)
+     - 0.1
+     - 0.0
+     - -13.4
+     - 0
+     - 0
+     - 17,319
+     - ``closure.rst``

@@ -41,6 +41,13 @@ reason = "scan chains, their ports and lockup latches are stitched into the plac
 registers = ["u_stats_pack.input_field", "u_stats_pack.partial", "u_stats_pack.pair_sum", "u_stats_pack.pair_carry", "u_stats_pack.slot_flat", "u_split_evaluator.slot_dep", "u_split_evaluator.slot_older", "u_split_evaluator.slot_wait", "u_split_evaluator.slot_urgent"]
 reason = "synthesis renames the bits of these two-dimensional registers by a flat index and drops those whose input is constant once loaded"
 
+# listed first, since its mode leaves out func
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test the tester holds both resets released through shift and capture, and test_mode bypasses the reset synchronizers, so each reset reaches its domain's registers directly (specification, section \"Scan test\")"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
