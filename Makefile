@@ -38,7 +38,7 @@ export SCAN_REQUIRED := $(if $(shell git ls-files flow/scan_insert.tcl 2>/dev/nu
 FLOW_TCL := flow/kit.tcl flow/outline.tcl
 .PHONY: FORCE
 
-.PHONY: synth floorplan place cts grt route eco eco-route final gds image image-final clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds image image-final clean-flow
 
 # synthesis
 ORFS_WORK := $(CURDIR)/build/flow/orfs
@@ -116,30 +116,41 @@ $(STAMP)/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMP)/route
 	STAGE=detail_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# threshold-voltage swaps for setup on the extracted parasitics of the routed database; no cell moves or
-# changes size, so the routing stands
-eco: $(BUILD)/5_3_eco.odb
+# Post-route repair on the extracted parasitics of the routed database, in four stages: threshold-voltage swaps
+# for setup, which keep every wire; repairs that add and resize cells (clock-net and data slew, setup, hold) with
+# an incremental global route; the detailed route of that database in a session of its own; and the swaps again
+# on its extraction (runs/eco.rst)
+eco: $(BUILD)/5_6_eco.odb
 
 $(STAMP)/eco: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/5_3_eco.odb: $(STAMP)/eco
-	STAGE=eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	STAGE=eco ECO_IN=5_2_route ECO_OUT=5_3_eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
-# repair with new cells and their routing, a trial stage outside the chain (runs/eco.rst)
-eco-route: $(BUILD)/5_3_eco_route.odb
+$(STAMP)/eco_repair: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_3_eco.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/extraction.tcl flow/eco_repair.tcl,$(DONT_USE_CELLS))
 
-$(STAMP)/eco_route: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/extraction.tcl flow/eco_route.tcl,$(DONT_USE_CELLS))
+$(BUILD)/5_4_eco_repair.odb: $(STAMP)/eco_repair
+	STAGE=eco_repair $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_4_eco_repair.log
 
-$(BUILD)/5_3_eco_route.odb: $(STAMP)/eco_route
-	STAGE=eco_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_3_eco_route.log
+$(STAMP)/eco_route: $(BUILD)/5_4_eco_repair.odb FORCE
+	$(call stamp,$(BUILD)/5_4_eco_repair.odb flow/kit.tcl flow/supplies.tcl flow/eco_route.tcl,)
+
+$(BUILD)/5_5_eco_route.odb: $(STAMP)/eco_route
+	STAGE=eco_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_5_eco_route.log
+
+$(STAMP)/eco_swap: $(BUILD)/5_5_eco_route.odb FORCE
+	$(call stamp,$(BUILD)/5_5_eco_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS))
+
+$(BUILD)/5_6_eco.odb: $(STAMP)/eco_swap
+	STAGE=eco ECO_IN=5_5_eco_route ECO_OUT=5_6_eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_6_eco.log
 
 # fill, final database and DEF
 final: $(BUILD)/6_final.odb
 
-$(STAMP)/final: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_3_eco.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/finish.tcl,)
+$(STAMP)/final: $(BUILD)/5_6_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_6_eco.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/finish.tcl,)
 
 $(BUILD)/6_final.odb: $(STAMP)/final
 	STAGE=finish $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/6_final.log

@@ -62,7 +62,7 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make gds` | GDS streamed by KLayout |
 | `make image` | picture of the placed design |
 | `make image-final` | picture of the final routed design |
-| `make eco` | threshold-voltage swaps for setup on the extracted parasitics of the routed database, in the chain to `make final` |
+| `make eco` | post-route repair on the extracted parasitics of the routed database, in the chain to `make final`: threshold-voltage swaps for setup, then the repairs that add and resize cells (clock-pin and data slew, setup, hold) with their incremental global route, the detailed route of that database in a session of its own, and the swaps again on its extraction |
 | `make views` | hand-off views from the final database: GDS, LEF abstract, netlists, SPEF, SDC per mode and corner, Liberty per corner; `scripts/check_views` reads them back |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
