@@ -7,9 +7,11 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Started from a saved database, the router routes every net again along its guides, with the memory and
-# nearly the time of a full route (runs/eco.rst). It can stop on a pin with no access point (DRT-1231) on a
-# net that the edits did not touch; that net loses its wire too, and the route runs again, at most three times.
+# Started from a saved database whose nets keep their wires, the router works with the memory and nearly the
+# time of a full route, and on route-5 it stopped twice in its third iteration on pins with no access point
+# (DRT-1231, 1 and then 4 pins of nets that the edits did not touch), 45 min into each attempt (runs/closure.rst).
+# Every signal wire is therefore removed and the nets are routed again along their guides, as a full route; the
+# retry on DRT-1231 stays, at most three attempts.
 proc unroute {nets} {
     set destroyed 0
     foreach net $nets {
@@ -38,6 +40,21 @@ proc named_nets {text} {
     }
     lsort -unique $nets
 }
+
+# a net without a guide keeps its wire, since the router routes only along guides
+set signal_nets {}
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] == 0} {
+        incr unguided
+        continue
+    }
+    lappend signal_nets $net
+}
+set removed [unroute $signal_nets]
+puts "route: $unguided routed nets without a guide keep their wires"
+puts "route: $removed signal wires removed, guides kept"
 
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
