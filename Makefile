@@ -116,11 +116,11 @@ $(STAMP)/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMP)/route
 	STAGE=detail_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# Post-route repair on the extracted parasitics of the routed database, in four stages: threshold-voltage swaps
+# Post-route repair on the extracted parasitics of the routed database, in five stages: threshold-voltage swaps
 # for setup, which keep every wire; repairs that add and resize cells (clock-net and data slew, setup, hold) with
-# an incremental global route; the detailed route of that database in a session of its own; and the swaps again
-# on its extraction (runs/eco.rst)
-eco: $(BUILD)/5_6_eco.odb
+# an incremental global route; the detailed route of that database in a session of its own; the swaps for setup
+# again on its extraction; and swaps for hold on the same extraction (runs/closure.rst)
+eco: $(BUILD)/5_7_eco_hold.odb
 
 $(STAMP)/eco: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS))
@@ -146,11 +146,18 @@ $(STAMP)/eco_swap: $(BUILD)/5_5_eco_route.odb FORCE
 $(BUILD)/5_6_eco.odb: $(STAMP)/eco_swap
 	STAGE=eco ECO_IN=5_5_eco_route ECO_OUT=5_6_eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_6_eco.log
 
+# hold by threshold-voltage swaps on the same extraction, wires unchanged
+$(STAMP)/eco_hold: $(BUILD)/5_6_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_6_eco.odb $(BUILD)/5_5_eco_route.spef constraints/func.sdc $(STAGE_TCL) flow/eco_hold.tcl,$(DONT_USE_CELLS))
+
+$(BUILD)/5_7_eco_hold.odb: $(STAMP)/eco_hold
+	STAGE=eco_hold $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_7_eco_hold.log
+
 # fill, final database and DEF
 final: $(BUILD)/6_final.odb
 
-$(STAMP)/final: $(BUILD)/5_6_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_6_eco.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/finish.tcl,)
+$(STAMP)/final: $(BUILD)/5_7_eco_hold.odb FORCE
+	$(call stamp,$(BUILD)/5_7_eco_hold.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/finish.tcl,)
 
 $(BUILD)/6_final.odb: $(STAMP)/final
 	STAGE=finish $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/6_final.log

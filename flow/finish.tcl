@@ -3,7 +3,7 @@ source flow/kit.tcl
 source flow/vt_share.tcl
 source flow/reports.tcl
 source flow/supplies.tcl
-load_stage $build/5_6_eco.odb {slow fast} 1
+load_stage $build/5_7_eco_hold.odb {slow fast} 1
 set reports $build/reports
 file mkdir $reports
 
