@@ -101,3 +101,37 @@ The first whole sign-off started on that database stopped in the project's own c
 Own checks on route-5: ``scan_shift_sim`` 16/16, ``four_state_sim`` 12/12, ``check_floorplan`` 14/14, ``check_layout`` 3/3, ``check_shift_coverage`` 3/3 (every register's active edge in shift at every corner, 41,202 of 41,210 D, SI and SE pins checked, 8 constant), ``tests/run_check_faults`` 6/6, ``check_clock_tree`` 6 passed and 6 failed (clock-pin slew at each mode and corner). ``four_state_sim`` first failed to compile, since the bench's clock-gate model in ``tb/models`` was loaded beside the kit's; the own simulations now load only the SRAM models.
 
 ``signoff run --only crossings`` with the shift-mode entry, on the same route-5 database: crossings passed, with the note that the entry is listed with a reason and not verified (scheme other).
+
+Repairs that add cells, after detailed route (route-5e)
+-------------------------------------------------------
+
+route-5e is route-5 with the post-route chain of commit ``a67acbb`` and after (``make eco``): the threshold-voltage swaps of ``flow/eco.tcl`` as before (``5_3_eco``), then ``flow/eco_repair.tcl`` on its OpenRCX extraction (``5_4_eco_repair``), the detailed route of that database in a session of its own (``flow/eco_route.tcl``, ``5_5_eco_route``), and the swaps again on the new extraction (``5_6_eco``). All stages ran at 12 threads.
+
+Two probes on ``5_3_eco`` with its extraction decided the repair stage's form. ``repair_design`` on the extracted parasitics found the 78 pins over 320 ps on two nets (``net20251``, a BUFx10 driving 102 NAND2 and OA21 inputs, and its neighbour) and mended them with two buffers, while worst setup and hold stayed as extracted (+0.1 ps, -9.6 ps at SS, -13.4 ps at FF); ``estimate_parasitics -placement`` on the same database read -80.4 ps of setup and -62.4 ps of hold at FF, so the repairs run on the extraction and only the nets that they change are estimated. At FF, 17 hold endpoints were under 0 ps, 433 under 5 ps, 2,077 under 8 ps and 3,219 under 10 ps; the hold margin is 6 ps. The new clock buffers clock the 24 registers later, which took hold to -18.0 ps at ``u_split_evaluator.route_state[0]`` before the hold repair.
+
+The clock pins over 55 ps at SS were on trunk nets driven by BUFx24 (the largest buffer) over long wires: ``clknet_2_0_0_clk_regs`` with 13 loads reached 126.6 ps at the inputs of leaf buffers 47 to 51, and ``delaynet_61_clk`` 111 ps at the SRAM clock drivers of banks 4 to 7. 24 registers hang straight on such nets (``u_stats_pack.b4_flat``, 82.3 ps at SS, among them) and are clocked a leaf stage early; each now gets a BUFx4 of its own beside it. Two trunk drivers below the largest size were sized up; the buffer inputs on trunks driven by BUFx24 are left as they are.
+
+.. list-table:: The repair stage (``5_4_eco_repair``), at SS and FF, on extraction before and on extraction and estimates after
+   :header-rows: 1
+
+   * - figure
+     - before (``5_3_eco``, extracted)
+     - after the repairs
+   * - setup WNS at SS
+     - +0.1 ps
+     - -8.8 ps (8 endpoints, -45.7 ps in all)
+   * - hold WNS at SS and FF
+     - -9.6 ps, -13.4 ps (17 endpoints at FF)
+     - +15.3 ps, +6.0 ps
+   * - pins over 320 ps
+     - 78
+     - 0
+   * - cells
+     - 125,906
+     - 868 added (24 clock buffers, 2 slew buffers and 842 hold buffers for 845 endpoints; the hold repair's closing message counts only its last pass, 99), 133 with a new master (132 of them threshold swaps by the setup repair)
+
+The first form of the route stage kept every wire that the repairs did not touch. The router then worked at the memory of a full route (40.1 GB at its peak) and stopped in its third iteration, 45 min in, on a pin with no access point (DRT-1231, ``lane[0].u_stats_lane.sum_2[9]/SE``, a ``scan_en`` net that no edit touched). With that net's wire removed, the second attempt stopped at the same point on four other pins (SI, SE and D pins of untouched registers). The stage now removes every signal wire and routes the nets again along their guides, a full route.
+
+The full route (``5_5_eco_route``, 125,541 signal wires removed, guides kept) took 1 h 22 min at 12 threads in 8 iterations (38,594, 5,947, 4,074, 136, 6, 2, 2, 0 violations), with a peak of 40.9 GB, as the route of route-5 did. On its extraction the swaps stage read -9.1 ps of setup at SS (-102.3 ps in all), +12.6 ps of hold at SS and -0.3 ps at FF, and brought setup to +0.2 ps with 155 swaps to SLVT in 2 rounds (SLVT 15.0%). That swap left hold at FF at -0.35 ps on two endpoints, both scan shift paths with no cell between the registers (``column_transform[2].entry[0].part[57]`` to ``transform[28]/SI`` in lane 0, and ``buffer[3].record[7]`` to ``u_tree_output.out_valid/SI``). On that database the flow's extraction read +3.64 ps of hold at TT, no pin over 320 ps, and no register clock pin over 60 ps at TT (worst 47.6 ps at ``u_split_evaluator.route_bank[1]``); 26 buffer input pins on the trunk nets stayed over 60 ps (worst 123.8 ps at ``clkbuf_leaf_51_clk_regs/A``).
+
+The hold stage (``flow/eco_hold.tcl``) was tried three times on that database. Slowing one data-path cell per endpoint found no cell to slow, since both paths run register to register. Slowing the launching register as well took hold at FF to -1.64 ps and setup to -5.3 ps, since a slower register also has longer setup and hold times at its own inputs. The committed form tries every flavor of each cell and register on the path and keeps a swap only where the endpoint gains and the design's worst setup and hold do not drop: 5 swaps, all five to a slower flavor and all of registers (two of them the capturing registers, ``transform[28]`` and ``read_valid``) took hold at FF to +0.54 ps and at SS to +11.27 ps, setup staying +0.18 ps.
