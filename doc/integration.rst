@@ -3,7 +3,7 @@ Arno-SDA integration notes
 
 Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder core. It takes 8x8 original blocks and their motion candidates from motion estimation and sends one split tree per 128x128 CTU to mode decision. It is delivered as one flat hardened block, ``arno_sda``, in the ASAP7 PDK at 1.06 GHz (943 ps). The block contains two statistics memories (``fakeram_256x128``) and eight cost banks (``fakeram7_256x32``) in an L-shaped outline, and its power grid is fed directly from the chip's bumps.
 
-The figures in these notes come from route-4, the layout of commit ``5684367``. Its whole sign-off ended open (the run record "Macro placement", section "Whole sign-off of route-4"), and the final run's figures will replace them. Each figure names the run that made it. A figure marked as an estimate rests on the fixed SRAM powers of the sign-off limits, which add 2.5 mW to each statistics memory and 1.0 mW to each cost bank on top of their Liberty power.
+The block is released as route-5e, the layout of commit ``d2c2dd1``, signed off by the release run of the whole sign-off (the run record "Release 1.0"). The bumps' currents, the IR drop, the power, the insertion delays and the views' read-back come from route-5e. The pin table and the SDC reference arrivals were measured on route-4, the layout of commit ``5684367``, and name that run; the signal pins and the outline are the same in both, and the clock tree differs. Each figure names the run that made it. A figure marked as an estimate rests on the fixed SRAM powers of the sign-off limits, which add 2.5 mW to each statistics memory and 1.0 mW to each cost bank on top of their Liberty power.
 
 Outline and pins
 ----------------
@@ -31,34 +31,34 @@ Bumps and static IR drop
 
 The bumps lie on a 40 um lattice whose origin is the box's lower-left corner. The bump at (40 i, 40 j) is VDD where i + j is even and VSS where it is odd. Each bump is a 16 um square pad on M9 and serves the block only when its whole pad lies over the L. Bumps over the notch belong to the neighbour. The frozen outline takes 18 bumps, nine of each net, and sign-off feeds each pad at 25 points on M9, 4 um apart, over the pad (the specification, section "Power grid").
 
-The current of a bump is the sum of the branch currents that leave its 25 feed points in the IR analysis of route-4's sign-off, taken from the branches that join a feed node to a node that is not fed. A feed node is held at the supply voltage, the extreme of its net, so all these branches carry current in the same direction and their magnitudes add. The nine bumps of each net sum to 113.9 mA, which is the block's 79.75 mW at 0.7 V, so the split is complete. At 1.25 times the workload's power each current scales by 1.25.
+The current of a bump is the sum of the branch currents that leave its 25 feed points in the IR analysis of the sign-off run, taken from the branches that join a feed node to a node that is not fed (``scripts/bump_currents.py``, which ``make signoff`` runs on the sign-off's IR results). A feed node is held at the supply voltage, the extreme of its net, so all these branches carry current in the same direction and their magnitudes add. In route-5e the nine bumps of each net sum to 116.5 mA, which is the block's 81.5 mW at 0.7 V, so the split is complete. At 1.25 times the workload's power each current scales by 1.25.
 
-.. table:: Bumps and their current at workload power, TT (route-4, whole sign-off, on the route-4 grid, an estimate)
+.. table:: Bumps and their current at workload power, TT, and at 1.25 times (route-5e, release run, an estimate)
 
-   =======  =======  ====  ============
-   x (um)   y (um)   net   current (mA)
-   =======  =======  ====  ============
-   40       40       VDD   20.7
-   80       40       VSS   23.7
-   120      40       VDD   11.7
-   160      40       VSS   9.2
-   200      40       VDD   7.2
-   240      40       VSS   4.6
-   40       80       VSS   7.9
-   80       80       VDD   8.2
-   120      80       VSS   13.9
-   160      80       VDD   7.2
-   200      80       VSS   6.9
-   240      80       VDD   4.6
-   40       120      VDD   14.0
-   80       120      VSS   13.8
-   120      120      VDD   15.1
-   40       160      VSS   20.2
-   80       160      VDD   25.1
-   120      160      VSS   13.8
-   =======  =======  ====  ============
+   =======  =======  ====  ============  ==================
+   x (um)   y (um)   net   current (mA)  at 1.25 times (mA)
+   =======  =======  ====  ============  ==================
+   40       40       VDD   21.4          26.7
+   80       40       VSS   25.6          32.0
+   120      40       VDD   11.6          14.5
+   160      40       VSS   8.4           10.5
+   200      40       VDD   7.9           9.9
+   240      40       VSS   5.2           6.5
+   40       80       VSS   6.8           8.5
+   80       80       VDD   9.2           11.5
+   120      80       VSS   14.7          18.3
+   160      80       VDD   7.6           9.5
+   200      80       VSS   7.3           9.2
+   240      80       VDD   4.9           6.1
+   40       120      VDD   12.6          15.8
+   80       120      VSS   15.0          18.8
+   120      120      VDD   15.4          19.2
+   40       160      VSS   19.4          24.2
+   80       160      VDD   26.0          32.4
+   120      160      VSS   14.1          17.6
+   =======  =======  ====  ============  ==================
 
-Each pad spans x - 8 to x + 8 and y - 8 to y + 8. The bumps next to the cost bank rows (x = 40 and 80 um, y = 40 and 160 um) carry the most current, and the two at x = 240 um the least. These currents come from the route-4 grid, in which M9 existed only under the pads. The committed grid lays M9 straps every 2 um down each bump column and M8 at 40% of the layer for each net (the run record "Power grid from the bumps"). It shares the current among the bumps differently, so the table will change with it.
+Each pad spans x - 8 to x + 8 and y - 8 to y + 8. The bumps next to the cost bank rows (x = 40 and 80 um, y = 40 and 160 um) carry the most current, up to 26.0 mA at workload and 32.4 mA at 1.25 times, and the bumps at x = 240 um the least.
 
 No top-level grid lies between the bumps and the block's mesh, so the whole static drop budget of 3% belongs to the block. The specification sets that budget at 1.25 times the workload's power, which is 2.4% at the workload's power. The analysis solves a linear resistor network fed at a fixed voltage, with each instance drawing a fixed current, so the drop is proportional to the current. The columns at 1.25 times are therefore the workload figures times 1.25.
 
@@ -71,9 +71,10 @@ No top-level grid lies between the bumps and the block's mesh, so the whole stat
    route-4 as routed         route-4, whole sign-off     2.75      3.62      3.44       4.53
    committed grid            route-4, own estimate       1.44      1.86      1.80       2.33
    committed grid            route-5, whole sign-off     1.61      1.92      2.01       2.40
+   committed grid            route-5e, release run       1.41      1.92      1.76       2.40
    ========================  ==========================  ========  ========  =========  =========
 
-All figures rest on the fixed SRAM powers and are estimates. In route-4 the worst drops lay under the west cost banks, 25.4 mV on VSS under bank 0 and 19.2 mV on VDD under bank 4. In route-5, with the committed grid, they are 13.45 mV on VSS at the southwest corner beside bank 0 and 11.24 mV on VDD. The bump currents and clock figures elsewhere in these notes are still those of route-4.
+All figures rest on the fixed SRAM powers and are estimates. In route-4 the worst drops lay under the west cost banks, 25.4 mV on VSS under bank 0 and 19.2 mV on VDD under bank 4. In route-5, with the committed grid, they are 13.45 mV on VSS at the southwest corner beside bank 0 and 11.24 mV on VDD. In route-5e, the released layout, they are 13.5 mV on VSS at (9.4, 20.5) um beside bank 0 and 9.8 mV on VDD at (9.5, 177.4) um beside bank 4 (release run). 
 
 Clocks
 ------
@@ -89,22 +90,22 @@ Clocks
 
 Both clocks take 28 ps of setup and 8 ps of hold uncertainty with 5% OCV on cells and nets. The insertion delay below is measured from the clock port to the register clock pins, each pin counted midway between its early and late arrival.
 
-.. table:: Insertion delay in ps (route-4, views check, with the SS means also in the whole sign-off)
+.. table:: Insertion delay in ps (route-5e, views check, with the SS means also in the release run)
 
    ===========  ======  =========  ======  ======  ======
    clock        corner  registers  mean    least   most
    ===========  ======  =========  ======  ======  ======
-   ``clk``      SS      13,622     373.1   317.1   424.5
-   ``clk``      TT      13,622     279.8   239.9   326.3
-   ``clk``      FF      13,622     228.2   197.4   270.9
-   ``cfg_clk``  SS      118        151.5   146.9   157.3
-   ``cfg_clk``  TT      118        111.5   108.8   114.8
-   ``cfg_clk``  FF      118        90.2    88.2    92.5
+   ``clk``      SS      13,622     351.4   282.2   423.7
+   ``clk``      TT      13,622     266.8   214.4   325.3
+   ``clk``      FF      13,622     219.9   176.9   271.1
+   ``cfg_clk``  SS      118        146.6   142.7   151.2
+   ``cfg_clk``  TT      118        107.7   105.8   110.3
+   ``cfg_clk``  FF      118        86.9    84.6    88.8
    ===========  ======  =========  ======  ======  ======
 
 Each port budget counts from the clock arrival at a reference register, the register whose arrival lies nearest the mean of its clock, with its late arrival for maximum delays and its early arrival for minimum delays. The top therefore balances the neighbours' registers against the block's mean register arrival and not against the clock pin. The block's ``clk`` pin is a sink with the mean insertion delay of the table, and a neighbour register on the same clock should be clocked at the arrival at ``clk`` plus that mean. Any lead or lag of a neighbour register against the mean adds to or takes from the budgets of section "Port budgets". The same holds for ``cfg_clk`` and the register port.
 
-The written SDC views turn the reference into numbers. Each input delay grows by the reference register's arrival and each output delay shrinks by it. At SS the ``clk`` reference arrives at 343.3 ps (early) and 402.9 ps (late), so ``orig_ready`` reads -22.9 ps (maximum) and -343.3 ps (minimum) against the ``clk`` port (route-4, views check). The sign-off holds the registers at the ports within 5% of the period of the mean (47.2 ps for ``clk``). Route-4 misses this at SS with 51.4 ps on 8 of its 2,706 port registers (route-4, whole sign-off).
+The written SDC views turn the reference into numbers. Each input delay grows by the reference register's arrival and each output delay shrinks by it. At SS the ``clk`` reference arrives at 343.3 ps (early) and 402.9 ps (late), so ``orig_ready`` reads -22.9 ps (maximum) and -343.3 ps (minimum) against the ``clk`` port (route-4, views check). The sign-off holds the registers at the ports within 5% of the period of the mean (47.2 ps for ``clk``). Route-5e meets this with 43.8 ps at SS on its 2,707 port registers (route-5e, release run); route-4 missed it with 51.4 ps.
 
 Resets
 ------
@@ -164,19 +165,19 @@ In test, each input, ``scan_en`` and ``scan_in`` included, may change from the r
 Power
 -----
 
-.. table:: Power on the workload at TT, 0.7 V (route-4, whole sign-off, an estimate)
+.. table:: Power on the workload at TT, 0.7 V (route-5e, release run, an estimate)
 
    ===============================  ========
    part                             mW
    ===============================  ========
    macros                           42.9
-   combinational cells              19.9
-   sequential cells                 9.6
-   clock network                    7.4
-   total                            79.7
+   combinational cells              19.3
+   sequential cells                 10.0
+   clock network                    9.4
+   total                            81.5
    ===============================  ========
 
-The workload is the bench's sustained run of eight noise-like candidates per 8x8 with CTUs back to back. Of the macros' 42.9 mW, 13.0 mW are the fixed SRAM powers of the sign-off limits and 29.9 mW their Liberty power. The total draws 113.9 mA from each rail.
+The workload is the bench's sustained run of eight noise-like candidates per 8x8 with CTUs back to back. Of the macros' 42.9 mW, 13.0 mW are the fixed SRAM powers of the sign-off limits and 29.9 mW their Liberty power. The total draws 116.5 mA from each rail (route-4: 79.7 mW, 113.9 mA).
 
 Hand-off views
 --------------
@@ -198,9 +199,8 @@ Hand-off views
    ``reports/clock_<mode>_<corner>.txt``   insertion delay and reference register of each clock
    ======================================  ================================================================
 
-The three SPEF files carry the same RC, because the extraction rules hold one process corner, and the corners differ in their Liberty views only. The Liberty models are made without the port driving cells, so the top adds its own drivers. The views of route-4 passed the read-back except for the clock-to-output arcs (route-4, views check). Note the following limits of the models.
+The three SPEF files carry the same RC, because the extraction rules hold one process corner, and the corners differ in their Liberty views only. The Liberty models are made without the port driving cells, so the top adds its own drivers. The views of route-5e passed the read-back: the Liberty models' 2,604 setup and 138 clock-to-output arcs at the stream ports equal the block's own timing at each corner within 0.001 ps (route-5e, views check, 0 failed). Note the following limits of the models.
 
-- The clock-to-output arcs at the stream ports are up to 12.2 ps fast at SS against the block's timing on its netlist (8.4 ps at TT and 6.2 ps at FF), on 29, 24 and 22 arcs outside the 2 ps tolerance (route-4, views check). A fix is in progress.
 - The models carry neither OCV nor clock uncertainty, so the top applies 5% derate on cells and nets, 28 ps of setup uncertainty and 8 ps of hold uncertainty to them.
 - Each output has one clock-to-output arc, the late one, and no separate minimum arc. Hold at the inputs of the neighbours that the block drives must be checked with ``arno_sda.v`` and the SPEF.
 - There is no model of ``shift``. Scan timing at the top uses ``arno_sda.v``, the SPEF and ``sdc/shift_*.sdc``.

@@ -135,3 +135,36 @@ The first form of the route stage kept every wire that the repairs did not touch
 The full route (``5_5_eco_route``, 125,541 signal wires removed, guides kept) took 1 h 22 min at 12 threads in 8 iterations (38,594, 5,947, 4,074, 136, 6, 2, 2, 0 violations), with a peak of 40.9 GB, as the route of route-5 did. On its extraction the swaps stage read -9.1 ps of setup at SS (-102.3 ps in all), +12.6 ps of hold at SS and -0.3 ps at FF, and brought setup to +0.2 ps with 155 swaps to SLVT in 2 rounds (SLVT 15.0%). That swap left hold at FF at -0.35 ps on two endpoints, both scan shift paths with no cell between the registers (``column_transform[2].entry[0].part[57]`` to ``transform[28]/SI`` in lane 0, and ``buffer[3].record[7]`` to ``u_tree_output.out_valid/SI``). On that database the flow's extraction read +3.64 ps of hold at TT, no pin over 320 ps, and no register clock pin over 60 ps at TT (worst 47.6 ps at ``u_split_evaluator.route_bank[1]``); 26 buffer input pins on the trunk nets stayed over 60 ps (worst 123.8 ps at ``clkbuf_leaf_51_clk_regs/A``).
 
 The hold stage (``flow/eco_hold.tcl``) was tried three times on that database. Slowing one data-path cell per endpoint found no cell to slow, since both paths run register to register. Slowing the launching register as well took hold at FF to -1.64 ps and setup to -5.3 ps, since a slower register also has longer setup and hold times at its own inputs. The committed form tries every flavor of each cell and register on the path and keeps a swap only where the endpoint gains and the design's worst setup and hold do not drop: 5 swaps, all five to a slower flavor and all of registers (two of them the capturing registers, ``transform[28]`` and ``read_valid``) took hold at FF to +0.54 ps and at SS to +11.27 ps, setup staying +0.18 ps.
+
+The release run of the whole sign-off on route-5e (``runs/release.rst``) ended ``SIGNOFF PASS`` with nothing pending: setup +0.18 ps at SS, hold +11.3 ps at SS, +6.3 ps at TT and +0.54 ps at FF in both modes, no register clock pin over 60 ps at TT (worst 47.6 ps), no pin over 320 ps (worst 318.2 ps), IR drop 1.41% and 1.92%. The sign-off's figures equal the flow's own extraction on setup and hold at SS and FF, as on route-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5
+     - route-5e
+   * - setup WNS at SS, func
+     - +0.1 ps
+     - +0.18 ps
+   * - hold WNS at SS / TT / FF
+     - -9.6 / -9.7 / -13.4 ps
+     - +11.3 / +6.3 / +0.54 ps
+   * - register clock pins over 60 ps at TT
+     - 3, worst 77.2 ps
+     - 0, worst 47.6 ps
+   * - pins over 320 ps at SS
+     - 78, worst 387.5 ps
+     - 0, worst 318.2 ps
+   * - IR drop at workload, VDD and VSS
+     - 1.61%, 1.92%
+     - 1.41%, 1.92%
+   * - clk skew at SS (sign-off figure)
+     - 
+     - 141.5 ps
+   * - power
+     - 81.4 mW
+     - 81.5 mW
+   * - placed cells, wire length
+     - 125,981, 777,925 um
+     - 126,849, 780,020 um

@@ -240,3 +240,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 17,319
      - ``closure.rst``
+   * - route-5e
+     - route-5's detailed route, post-route repairs with new cells, their route, swaps, hold swaps, fill, GDS, release run of the whole sign-off (extracted)
+     - 0.18
+     - 0.0
+     - 0.54
+     - 0
+     - 0
+     - 17,384
+     - ``closure.rst``, ``release.rst``

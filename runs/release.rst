@@ -1,0 +1,82 @@
+Release 1.0
+===========
+
+Release 1.0 of Arno-SDA is the layout route-5e at commit ``d2c2dd1``, signed off by one run of ``make signoff RELEASE=1 NUM_CORES=12 SIGNOFF_JOBS=14`` in a checkout of that commit with no local change. ``RELEASE=1`` makes ``scripts/run_signoff`` call ``signoff run signoff/arno_sda.toml --release``, in which nothing may be open; ``signoff/pending`` was empty.
+
+How the databases were built
+----------------------------
+
+``make signoff`` first brings ``build/arno_sda/6_final.gds`` up to date. Every stage is redone when the content of its inputs changes (the stamps in ``build/arno_sda/stamps``), and at ``d2c2dd1`` every stage was up to date, so the run built nothing and went straight to ``scripts/run_signoff``:
+
+- synthesis to detailed route (``5_2_route.odb``) were built by the flow of commit ``5fc3fdc`` (route-5, ``runs/closure.rst``), whose stage scripts are unchanged at ``d2c2dd1``;
+- the post-route stages of ``make eco`` (``5_3_eco`` to ``5_7_eco_hold``), the final stage and the GDS were built by the flow of ``d2c2dd1`` (commits ``a67acbb`` to ``530c612``), at 12 threads.
+
+No run from an empty ``build/`` was made at the release commit; on this machine that takes about five hours (route-5's stage times in ``runs/closure.rst`` plus the post-route stages).
+
+Verdict
+-------
+
+``SIGNOFF PASS arno_sda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (report ``build/signoff/arno_sda/report.json``, ``"release": true``). The groups and their times (s): lock 0, design 59, bench 67, coverage 162, mutants 374, gatesim 360, size 35, equiv 266, rtl 779, structure 68, crossings 518, placement 58, macros 538, grid 96, routing 3,102, power 651, ir 870, drc 656, lvs 396, corners 652, parasitics 644, slack 649, clocks 2,699, electrical 645, sdc 2,700, constrained 2,699, exceptions 2,699, goals 0, record 0; about 54 min in all. Not applicable: frozen (the configuration freezes nothing), antenna (the kit has no antenna rules), rebuilt (no committed view is listed), levels (one level), faults (no fault is listed).
+
+Figures against README
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+     - README before the run (route-5)
+   * - setup WNS, func, SS / TT / FF
+     - +0.18 / +129.1 / +185.8 ps
+     - +0.1 / +124 / +196 ps
+   * - hold WNS, SS / TT / FF (func and shift alike)
+     - +11.3 / +6.3 / +0.54 ps
+     - -9.6 / -9.7 / -13.4 ps
+   * - shift setup WNS at SS
+     - +4.86 ns
+     - at least +4.86 ns
+   * - register clock pins over 60 ps at TT
+     - 0, worst 47.6 ps
+     - 3, worst 77.2 ps
+   * - ``clk`` port skew at SS
+     - 43.8 ps (limit 47.2 ps)
+     - 43.2 ps
+   * - pins over 320 ps
+     - 0, worst 318.2 ps at SS
+     - 78, worst 387.5 ps
+   * - IR drop at workload, VDD / VSS
+     - 1.41% / 1.92% (9.8 mV / 13.5 mV)
+     - 1.61% / 1.92%
+   * - power on the workload at TT
+     - 81.5 mW (42.9 mW in the macros)
+     - 81.4 mW
+   * - cells placed, cell area, wire length
+     - 126,849, 17,384 um2, 780,020 um
+     - 125,981, 17,319 um2, 777,925 um
+   * - coverage, lines / branches
+     - 99.9% / 98.6%
+     - 99.9% / 98.6%
+   * - mutants caught, all / control
+     - 86.7% / 95.0%
+     - 86.7% / 95.0%
+
+The IR figures are estimates resting on the fixed SRAM powers of the sign-off limits; at 1.25 times the workload's power they are 1.76% and 2.40%, since static drop is linear in current.
+
+Own checks in the same run
+--------------------------
+
+``scripts/run_signoff`` ran the project's own checks on the same layout and parasitics, those that read only the layout beside the sign-off: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.0%, utilization 59.6% of the L), the fault cases of the own checks 6/6, shift coverage 3/3 (all 13,750 register clock pins get their active edge in shift), IR maps and bump currents written. Two failed:
+
+- ``scripts/check_clock_tree``: 37 buffer and inverter inputs over the SDC's 60 ps clock-path limit at SS (26 at TT, 23 at FF), worst 128.4 ps at ``clkbuf_leaf_51_clk_regs/A``, all on trunk nets driven by the largest buffer; no register or SRAM pin over. ``clk`` latency 282.2 to 423.7 ps at SS (mean 351.4 ps, skew 141.5 ps), SRAMs 17 to 70 ps ahead of the register mean, clock gates 87.7 ps ahead of their registers on average and 116.2 ps at most.
+- ``scripts/check_floorplan``: 13 of 14 items; utilization 60.1% of the L (cells 17,585 um2 with taps and ties, macros 5,618 um2) against its band of 48 to 60%.
+
+``make`` ended with an error, since ``scripts/run_signoff`` exits non-zero when an own check fails; the sign-off verdict is PASS.
+
+What the release does not cover
+-------------------------------
+
+- Hold at FF passes by 0.54 ps, with no margin for the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top.
+- ``scripts/check_clock_tree`` fails on buffer inputs of the tree's trunk nets over the SDC's 60 ps clock-path limit; sign-off judges register clock pins only.
+- ``scripts/check_floorplan`` fails its utilization band on the final layout (60.1% of the L against 48 to 60%).
+- The hand-off views were rebuilt from this database by ``make views`` after the run, and ``scripts/check_views`` passed on them (0 failed, 1,057 s): the LEF's size and pins, the netlists, the SPEF, the SDC of each mode and corner against the source constraints, and the Liberty models' setup and clock-to-output arcs at the stream ports against the block's own timing at each corner (largest gap 0.000 ps).
