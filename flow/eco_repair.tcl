@@ -165,7 +165,183 @@ proc buffer_register_clock_pins {limit cell} {
     puts "clock slew: $count register clock pins over $limit ps buffered"
 }
 
+# A clock net whose driver is at the largest size and still gives a buffer, gate or register input over the
+# limit has too long a wire for one stage (route-5e: BUFx24 trunks of 60 to 130 um gave buffer inputs up to
+# 128 ps at SS, and the clock port's wire to the root buffer 92 ps). The wire is cut where it is long:
+# - the inputs over the limit are grouped by place (within 25 um of the farthest one left);
+# - a group of one buffer with a single load (an SRAM's first clock buffer, a delay buffer), less than 120 um of
+#   wire from the driver to that load, moves to midway between them, which keeps the number of stages;
+# - every other group gets a repeater midway between the driver and the group's centre, and the group's
+#   single-load buffers move to midway between the repeater and their loads. A repeater replaces about as much
+#   wire delay as it adds, so the branch's latency changes little.
+# Every point is moved along the line from the driver to the nearest spot on a row clear of the macros.
+proc clock_point_free {x y} {
+    foreach box $::clock_macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 0 }
+    }
+    foreach box $::clock_row_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+    }
+    return 0
+}
+proc clock_midpoint {x1 y1 x2 y2} {
+    for {set step 0} {$step <= 24} {incr step} {
+        foreach sign {1 -1} {
+            set t [expr {0.5 + $sign * $step * 0.02}]
+            set x [expr {round($x1 + $t * ($x2 - $x1))}]
+            set y [expr {round($y1 + $t * ($y2 - $y1))}]
+            if {[clock_point_free $x $y]} { return [list $x $y] }
+        }
+    }
+    return ""
+}
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# the only load of a buffer's output, or "" where it has more or drives a port
+proc single_load {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return "" }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]]} { return "" }
+    set loads {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend loads $load }
+    }
+    expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}
+}
+proc move_clock_buffer {inst x1 y1 x2 y2} {
+    set point [clock_midpoint $x1 $y1 $x2 $y2]
+    if {$point eq ""} { return 0 }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    return 1
+}
+proc split_clock_wires {limit cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {3 * $dbu}]
+    set ::clock_macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend ::clock_macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set ::clock_row_boxes {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::clock_row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # the nets and their inputs over the limit are gathered before any edit
+    set entries {}
+    foreach net [sta::find_all_clk_nets] {
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set source [iterm_centre $iterm] }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set source [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {$source eq ""} continue
+        set over {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+            if {$slew > $limit} { lappend over [list $iterm $slew] }
+        }
+        if {[llength $over]} { lappend entries [list $net $source $over] }
+    }
+    set moved 0
+    set repeaters 0
+    set left {}
+    foreach entry $entries {
+        lassign $entry net source over
+        lassign $source sx sy
+        set items {}
+        foreach item $over {
+            lassign $item iterm slew
+            lassign [iterm_centre $iterm] x y
+            lappend items [list $iterm $slew $x $y [expr {abs($x - $sx) + abs($y - $sy)}] [single_load $iterm]]
+        }
+        set items [lsort -real -decreasing -index 4 $items]
+        set reach [expr {25 * $dbu}]
+        while {[llength $items]} {
+            lassign [lindex $items 0] - - fx fy
+            set members {}
+            set rest {}
+            foreach item $items {
+                lassign $item iterm slew x y
+                if {abs($x - $fx) + abs($y - $fy) <= $reach} { lappend members $item } else { lappend rest $item }
+            }
+            set items $rest
+            set names [lmap item $members { format "%s %.1f" [[lindex $item 0] getName] [lindex $item 1] }]
+            # one buffer with a single load, less than 120 um of wire from the driver to its load: moved
+            lassign [lindex $members 0] iterm slew - - - load
+            if {[llength $members] == 1 && $load ne ""} {
+                lassign [iterm_centre $load] lx ly
+                if {abs($lx - $sx) + abs($ly - $sy) <= 120 * $dbu} {
+                    if {[move_clock_buffer [$iterm getInst] $sx $sy $lx $ly]} {
+                        incr moved
+                        puts [format "clock wire: %s at %.1f ps moved midway to %s" [$iterm getName] $slew [$load getName]]
+                    } else {
+                        lappend left "[join $names {, }] (no free point)"
+                    }
+                    continue
+                }
+            }
+            set cx 0.0
+            set cy 0.0
+            foreach item $members {
+                set cx [expr {$cx + [lindex $item 2] / double([llength $members])}]
+                set cy [expr {$cy + [lindex $item 3] / double([llength $members])}]
+            }
+            set point [clock_midpoint $sx $sy $cx $cy]
+            if {$point eq ""} {
+                lappend left "[join $names {, }] (no free point)"
+                continue
+            }
+            incr repeaters
+            lassign $point rx ry
+            set pins [lmap item $members { sta::find_pin [[lindex $item 0] getName] }]
+            # the SRAMs' clock buffers are dont_touch against timing repair, which also bars the insertion
+            set held {}
+            foreach item $members {
+                set inst [[lindex $item 0] getInst]
+                if {[$inst isDoNotTouch]} {
+                    $inst setDoNotTouch 0
+                    lappend held $inst
+                }
+            }
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+                -location [list [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}]] \
+                -buffer_name eco_clkrep_$repeaters -net_name eco_clkrep_net_$repeaters
+            foreach inst $held { $inst setDoNotTouch 1 }
+            puts [format "clock wire: %s: eco_clkrep_%d at (%.1f, %.1f) for %s" [$net getName] $repeaters \
+                [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}] [join $names {, }]]
+            # a buffer of the group with a single load then stands midway between the repeater and its load
+            foreach item $members {
+                set load [lindex $item 5]
+                if {$load eq ""} continue
+                set inst [[lindex $item 0] getInst]
+                lassign [iterm_centre $load] lx ly
+                if {[move_clock_buffer $inst $rx $ry $lx $ly]} {
+                    incr moved
+                    puts "clock wire: [$inst getName] moved midway between eco_clkrep_$repeaters and [$load getName]"
+                }
+            }
+        }
+    }
+    puts "clock wire: $moved single-load buffers moved, $repeaters repeaters added on [llength $entries] nets over $limit ps"
+    foreach entry $left { puts "clock wire: left over $limit ps: $entry" }
+}
+
 repair_clock_slew 55
+split_clock_wires 55 BUFx12f_ASAP7_75t_L
 buffer_register_clock_pins 55 BUFx4_ASAP7_75t_L
 repair_design
 # the estimates of the nets changed above are in place once the repair has run
@@ -231,6 +407,8 @@ foreach inst [$block getInsts] {
         incr resized
         if {[footprint $master] ne [footprint [[$inst getMaster] getName]]} continue
     }
+    # moved by the clock-wire cuts above
+    if {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
