@@ -3,7 +3,7 @@ Arno-SDA integration notes
 
 Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder core. It takes 8x8 original blocks and their motion candidates from motion estimation and sends one split tree per 128x128 CTU to mode decision. It is delivered as one flat hardened block, ``arno_sda``, in the ASAP7 PDK at 1.06 GHz (943 ps). The block contains two statistics memories (``fakeram_256x128``) and eight cost banks (``fakeram7_256x32``) in an L-shaped outline, and its power grid is fed directly from the chip's bumps.
 
-The block is released as route-5e, the layout of commit ``d2c2dd1``, signed off by the release run of the whole sign-off (the run record "Release 1.0"). The bumps' currents, the IR drop, the power, the insertion delays and the views' read-back come from route-5e. The pin table and the SDC reference arrivals were measured on route-4, the layout of commit ``5684367``, and name that run; the signal pins and the outline are the same in both, and the clock tree differs. Each figure names the run that made it. A figure marked as an estimate rests on the fixed SRAM powers of the sign-off limits, which add 2.5 mW to each statistics memory and 1.0 mW to each cost bank on top of their Liberty power.
+The block is released as route-5e, the layout of commit ``d2c2dd1``, signed off by the release run of the whole sign-off (the run record "Release 1.0"). route-5f, the layout that the flow builds from commit ``a66e61c`` on, is not released: its clock tree meets the 60 ps clock-path limit at every pin, and two data pins miss Liberty's slew limit (README). Its IR drop, bump currents and port skew differ from route-5e's by at most 0.1 mV, 0.1 mA and 1 ps, its ``clk`` insertion delay is 5.2 ps longer on average at SS, and its skew 35.5 ps smaller (route-5f, sign-off run). The bumps' currents, the IR drop, the power, the insertion delays and the views' read-back come from route-5e. The pin table and the SDC reference arrivals were measured on route-4, the layout of commit ``5684367``, and name that run; the signal pins and the outline are the same in both, and the clock tree differs. Each figure names the run that made it. A figure marked as an estimate rests on the fixed SRAM powers of the sign-off limits, which add 2.5 mW to each statistics memory and 1.0 mW to each cost bank on top of their Liberty power.
 
 Outline and pins
 ----------------

@@ -168,3 +168,92 @@ The release run of the whole sign-off on route-5e (``runs/release.rst``) ended `
    * - placed cells, wire length
      - 125,981, 777,925 um
      - 126,849, 780,020 um
+
+Clock wire cuts and slew repeaters after detailed route (route-5f)
+-----------------------------------------------------------------
+
+route-5f is route-5 (synthesis to detailed route by the flow of commit ``5fc3fdc``) with the post-route chain of commit ``a66e61c``, which adds the clock wire cuts to ``flow/eco_repair.tcl``. All stages ran at 12 threads. The route-5e databases were kept aside before the run.
+
+The cause. On route-5e, ``scripts/check_clock_tree`` found 37 clock-network inputs over the SDC's 60 ps at SS. A probe on ``5_7_eco_hold`` with the release run's SS extraction listed the nets, their drivers and their loads' places. Every net over the limit was driven by a BUFx24, the largest clock buffer, or by the ``clk`` port, and its far loads stood 70 to 140 um of wire away:
+
+- ``clknet_2_0_0_clk_regs`` (BUFx24 at (78.9, 72.1) um): leaf buffers 50 and 51 at about (40, 23) um, 92 um away, read 128.4 ps; leaf buffers 47 to 49 at about (78, 6) um, 104 to 109 ps;
+- ``delaynet_61_clk`` (BUFx24 at (88.7, 70.7) um): the first clock buffers of cost banks 4 to 7, at (55, 152) um, 94 to 100 ps. The clock-tree stage places each SRAM's first buffer beside a leaf buffer and then connects it higher up the tree (``flow/cts.tcl``), without moving it, so its input wire runs from the new driver to the old place and its output wire back to the SRAM;
+- ``clk_regs``: the first buffers of banks 0 and 1, 130 um from their driver, 91.5 ps;
+- ``clk``: the port at (84.3, 0) um drives ``clkbuf_0_clk`` at (137.0, 87.2) um, 92.0 ps.
+
+Upsizing cannot help where the driver is already the largest and the wire's own resistance sets the slew. On the same database the flow's placement estimate with M5's RC read the long clock nets 15 to 40% above the extraction (``clknet_2_0_0_clk_regs`` 175.1 against 126.6 ps, ``delaynet_61_clk`` 134.4 against 111.4 ps), and some short ones up to 14 ps below it.
+
+The fix cuts each long wire once (``split_clock_wires`` in ``flow/eco_repair.tcl``), after the driver upsizing and before the other repairs, on the extraction: the inputs of a clock net over 55 ps at SS are grouped by place (within 25 um of the farthest one left); a group of one buffer with a single load, less than 120 um from the driver to that load, moves to midway between them; every other group gets a BUFx12f midway between the driver and the group's centre, and the group's single-load buffers move to midway between that repeater and their loads. Each point is moved along the line to the nearest spot on a row clear of the macros. Three forms were run:
+
+- The first moved every single-load buffer midway and gave repeaters to the rest. Its estimate still read 111 ps on ``delaynet_61_clk``, which was the old extraction of that net, since a move through the database leaves a net's parasitics as read. By hand, midway points for the banks 4 to 7 buffers still lay about 90 um of wire from their driver, with four loads on the trunk. The run was stopped before its route.
+- The second, in the form above, stopped with RSZ-3006 on ``clk_regs``: the SRAM clock buffers are dont_touch against timing repair, which also bars an insertion in front of them. The stage now clears the flag around the insertion.
+- The third ran through: 26 repeaters and 7 moves on 14 nets, among them one repeater for the ``clk`` port's wire at (110.7, 43.7) um, one for the four bank buffers on ``delaynet_61_clk`` at (74.3, 109.8) um, and one for the banks 0 and 1 buffers on ``clk_regs``; no register was left for the per-register buffers of route-5e.
+
+.. list-table:: The repair stage (``5_4_eco_repair``) with the clock wire cuts, on extraction before and on extraction and estimates after
+   :header-rows: 1
+
+   * - figure
+     - before (``5_3_eco``, extracted)
+     - after the repairs
+   * - setup WNS at SS
+     - +0.1 ps
+     - +0.1 ps
+   * - hold WNS at SS and FF
+     - -9.6 ps, -13.4 ps
+     - +15.4 ps, +6.0 ps
+   * - clock pins over 60 ps
+     - 51, worst 126.6 ps
+     - 2, worst 66.5 ps (estimates on the changed nets, which read long clock nets high)
+   * - cells
+     - 125,906
+     - 1,058 added (26 clock repeaters, 2 slew buffers, 7 setup buffers and, by difference, 1,023 hold buffers), 251 with a new master
+
+The repairs' route (``5_5_eco_route``) took 1 h 24 min in 8 iterations (38,425, 5,860, 4,219, 102, 18, 4, 4, 0 violations), peak 41.0 GB. On its extraction setup read -13.1 ps at SS (-102.1 ps in all) and hold -1.6 ps at FF; 147 swaps to SLVT took setup to +0.87 ps (``5_6_eco``), and the hold stage's 3 swaps took hold at FF from -1.83 to +0.73 ps with setup unchanged (``5_7_eco_hold``). ``scripts/check_clock_tree`` on ``5_7_eco_hold`` with the flow's extraction, func at SS: every one of the 18,919 clock-network pins within 60 ps, worst 55.7 ps at ``clkbuf_leaf_8_clk_regs/A``; ``clk`` skew 106.0 ps (route-5e: 141.5 ps), latency 290.3 to 396.4 ps, SRAMs 38 to 107 ps ahead of the register mean.
+
+The first sign-off run on this layout (``RECORD=1``, stopped once its groups had reported, to free the machine for the fix below) failed one group: electrical, with two pins over Liberty's 320 ps, ``place23127/A`` and ``place23128/A`` at 346.5 ps at SS and 326.6 ps at TT. Every other group that reported passed. Both are BUFx3 loads of ``net23129``, whose BUFx5 at (243.3, 69.9) um drives 16 loads beside it and these two at (160, 160) um, 173 um away on the other side of the notch. The release run of route-5e had read the same pin at 318.2 ps, 1.8 ps under the limit. The repairs' route lays every wire anew, and this wire came out longer.
+
+A slew stage was then written and run on ``5_7_eco_hold``, and is not in the chain. It read the hold stage's database with a new extraction and gave each data load over 300 ps at SS a BUFx4 repeater, the loads grouped by place. Each repeater stood midway along the route from the driver to the group's centre: at the corner of either L-shaped route first, then along the straight line, on a row clear of the macros. Only the new cells were legalized, and the nets that they changed lost their wires and were routed again globally. Two repeaters came out: one at (159.9, 73.5) um for the two BUFx3 loads of ``net23129``, and one at (193.9, 69.1) um for three loads of ``_000597_`` at 300.1 to 301.0 ps. The detailed route of those four nets ran in a session of its own, with every other net keeping its wire. The router worked as on a full route, at about 40 GB. Its 0th iteration took 22 min and left 1,952 violations, and its 1st left 1,871. In its 2nd, 53 min in, it stopped on DRT-1231 at two pins of nets that the stage had not touched (``u_split_evaluator.lane[2].shifted[18]/D``, ``u_stats_pack.choice_entry[70]/SE``), as the repairs' route with kept wires had done twice on route-5. The run was stopped there, since a retry would take as long again and could stop the same way.
+
+The sign-off run on route-5f (``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=14``, with the two slew pins in ``signoff/pending``; the layout is the one that the chain builds, through ``5_7_eco_hold``) ended ``SIGNOFF OPEN arno_sda (not signed off): 27 passed; open: electrical``, in about 57 min; the record check wrote ``runs/signoff.csv``. The project's own checks in the same run all passed (10 of 10); ``scripts/check_clock_tree`` passed 12 of 12, with no clock-network pin over 60 ps in either mode at any corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5e (release run)
+     - route-5f (sign-off run)
+   * - setup WNS at SS / TT / FF, func
+     - +0.18 / +129.1 / +185.8 ps
+     - +0.87 / +130.4 / +187.9 ps
+   * - hold WNS at SS / TT / FF
+     - +11.3 / +6.3 / +0.54 ps
+     - +15.6 / +8.2 / +0.73 ps
+   * - clock-network pins over 60 ps at SS (``scripts/check_clock_tree``)
+     - 37, worst 128.4 ps
+     - 0, worst 55.7 ps
+   * - register clock pins at TT (sign-off)
+     - worst 47.6 ps
+     - worst 47.4 ps
+   * - ``clk`` latency at SS, mean and skew
+     - 351.4 ps, 141.5 ps
+     - 356.6 ps, 106.0 ps
+   * - ``clk`` port skew at SS (limit 47.2 ps)
+     - 43.8 ps
+     - 43.0 ps
+   * - data pins over 320 ps at SS
+     - 0, worst 318.2 ps
+     - 2, worst 346.5 ps
+   * - IR drop at workload, VDD and VSS
+     - 1.41%, 1.92%
+     - 1.41%, 1.92%
+   * - power
+     - 81.5 mW
+     - 81.7 mW
+   * - placed cells, cell area, wire length
+     - 126,849, 17,384 um2, 780,020 um
+     - 127,039, 17,402 um2, 782,353 um
+
+Still open after route-5f:
+
+- Data slew: the repairs before the full route leave nets within a few ps of Liberty's 320 ps, and the route moved ``net23129``'s far loads by 28 ps. The cut belongs in ``flow/eco_repair.tcl``, ahead of the full route: a slew margin for ``repair_design``, or the clock stage's wire cuts applied to data loads near the limit.
+- The clock wire cuts belong in the clock-tree stage too, where the SRAM clock buffers are moved up the tree without being moved in place; the post-route cut makes up for that on a routed database.

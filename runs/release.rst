@@ -1,10 +1,15 @@
-Release 1.0
-===========
+Releases
+========
+
+Release 1.0 (route-5e, commit ``d2c2dd1``) is the only release. route-5f, the layout that the chain builds from commit ``a66e61c`` on (``runs/closure.rst``), passes the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it is not released.
+
+Release 1.0 (route-5e)
+----------------------
 
 Release 1.0 of Arno-SDA is the layout route-5e at commit ``d2c2dd1``, signed off by one run of ``make signoff RELEASE=1 NUM_CORES=12 SIGNOFF_JOBS=14`` in a checkout of that commit with no local change. ``RELEASE=1`` makes ``scripts/run_signoff`` call ``signoff run signoff/arno_sda.toml --release``, in which nothing may be open; ``signoff/pending`` was empty.
 
 How the databases were built
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` first brings ``build/arno_sda/6_final.gds`` up to date. Every stage is redone when the content of its inputs changes (the stamps in ``build/arno_sda/stamps``), and at ``d2c2dd1`` every stage was up to date, so the run built nothing and went straight to ``scripts/run_signoff``:
 
@@ -14,12 +19,12 @@ How the databases were built
 No run from an empty ``build/`` was made at the release commit; on this machine that takes about five hours (route-5's stage times in ``runs/closure.rst`` plus the post-route stages).
 
 Verdict
--------
+~~~~~~~
 
 ``SIGNOFF PASS arno_sda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (report ``build/signoff/arno_sda/report.json``, ``"release": true``). The groups and their times (s): lock 0, design 59, bench 67, coverage 162, mutants 374, gatesim 360, size 35, equiv 266, rtl 779, structure 68, crossings 518, placement 58, macros 538, grid 96, routing 3,102, power 651, ir 870, drc 656, lvs 396, corners 652, parasitics 644, slack 649, clocks 2,699, electrical 645, sdc 2,700, constrained 2,699, exceptions 2,699, goals 0, record 0; about 54 min in all. Not applicable: frozen (the configuration freezes nothing), antenna (the kit has no antenna rules), rebuilt (no committed view is listed), levels (one level), faults (no fault is listed).
 
 Figures against README
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +69,7 @@ Figures against README
 The IR figures are estimates resting on the fixed SRAM powers of the sign-off limits; at 1.25 times the workload's power they are 1.76% and 2.40%, since static drop is linear in current.
 
 Own checks in the same run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/run_signoff`` ran the project's own checks on the same layout and parasitics, those that read only the layout beside the sign-off: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.0%, utilization 59.6% of the L), the fault cases of the own checks 6/6, shift coverage 3/3 (all 13,750 register clock pins get their active edge in shift), IR maps and bump currents written. Two failed:
 
@@ -74,7 +79,7 @@ Own checks in the same run
 ``make`` ended with an error, since ``scripts/run_signoff`` exits non-zero when an own check fails; the sign-off verdict is PASS.
 
 What the release does not cover
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Hold at FF passes by 0.54 ps, with no margin for the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top.
 - ``scripts/check_clock_tree`` fails on buffer inputs of the tree's trunk nets over the SDC's 60 ps clock-path limit; sign-off judges register clock pins only.

@@ -249,3 +249,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 17,384
      - ``closure.rst``, ``release.rst``
+   * - route-5f
+     - route-5's detailed route, post-route repairs with the clock wire cuts, their route, swaps, hold swaps, fill, GDS, whole sign-off (extracted; OPEN on two slew pins)
+     - 0.87
+     - 0.0
+     - 0.73
+     - 0
+     - 0
+     - 17,402
+     - ``closure.rst``
