@@ -48,9 +48,9 @@ route-5f, which this flow builds, cuts those wires after detailed route (`runs/c
 - Assertions in `stats_pack`, `split_evaluator` and `satd_lane` still fire from random register values before the reset has acted; those of `sample_input` wait for it.
 - The rtl check compares the statistics fields and the evaluator's window registers through their fan-out, because synthesis renames their bits by a flat index and drops constant ones (`[[retimed]]` in `signoff/arno_sda.toml`).
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
-- `make views` rebuilt every view from route-5e and `scripts/check_views` passed on them (0 failed, 1,057 s); the LEF abstract is 161 MB, most of it drawn M1. On route-5f `make views` ran and `scripts/check_views` was not run.
+- `make views` rebuilt every view from route-5e and `scripts/check_views` passed on them (0 failed, 1,057 s); the LEF abstract is 161 MB, most of it drawn M1. On route-5f `make views` rebuilt them and `scripts/check_views` passed (0 failed, 2,340 s, beside other runs); the LEF is 162 MB.
 - The release run of route-5e and the sign-off run of route-5f used databases already built, found up to date by their content stamps; no run from an empty `build/` was made at either commit (`runs/release.rst`).
-- CI takes about 35 min against an aim of 20; the sign-off of sources and the flow to placement run one after the other.
+- CI takes about 37 min against an aim of 20: `.ci/run` in a clean checkout of commit `78500b1` with an empty HOME passed 6 of 6 steps, the sign-off of sources in 202 s and the flow to placement in 1,905 s, one after the other (a views check ran beside it).
 
 ## Building
 
