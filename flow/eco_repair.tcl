@@ -343,7 +343,10 @@ proc split_clock_wires {limit cell} {
 repair_clock_slew 55
 split_clock_wires 55 BUFx12f_ASAP7_75t_L
 buffer_register_clock_pins 55 BUFx4_ASAP7_75t_L
-repair_design
+# Data pins are repaired to 10% under Liberty's limit (288 ps at SS): the full detailed route that follows lays
+# some long wires longer than the route read here, and on route-5f two loads of one 173 um net went from 318.2 ps
+# (on route-5e's final extraction) to 346.5 ps after it.
+repair_design -slew_margin 10
 # the estimates of the nets changed above are in place once the repair has run
 repair_clock_slew 55
 
