@@ -24,7 +24,7 @@ The box is 268.974 um wide and 179.280 um high, with the origin at its lower-lef
 
 The edge pins are 0.3 um deep, 24 nm wide on M4 and M5 and 32 nm wide on M6, and the two layers of a wall carry half of its pins each. On the south edge the ports run from west to east in this order: ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, the register request and its fields, ``cfg_ack``, ``cfg_rdata``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. Each bump is brought out as five M9 straps, 1.6 um wide, across its 16 um pad.
 
-Route-4 routes signals on M2 to M7 (the specification allows M1 to M7). M8 and M9 carry the supply mesh only. The abstract is written with a bloat factor of 0, so its obstructions are the block's drawn shapes on M1 to M9 and not a blockage of the whole L. A router therefore reads the spaces between the block's straps and wires as free. The top must route nothing on M8 or M9 over the L, where the block's mesh, pads and bump connections lie, and should place routing blockages there, because the LEF alone leaves gaps between the straps. The hand-off views are extracted without any top wiring, so a top route that crosses the L on M1 to M7 lies outside the block's extraction and timing.
+Route-4 routes signals on M2 to M7 (the specification allows M1 to M7). M8 and M9 carry the supply mesh only. The abstract obstructs each of M1 to M9 over the whole L, so a top router treats the block's area as taken on every metal and needs no routing blockages of its own there. Around each pin, on the pin's layer, a window 0.1 um wider than the pin on every side is left out of that cover, and within the window the block's drawn shapes on that layer stand as obstructions instead; the top reaches a signal pin on its own layer from outside the outline, and a bump pad from above M9. Cut layers carry no obstructions, since no via can land on a covered metal. ``scripts/check_views`` judges the cover on a 2 um grid of points inside the outline and clear of the pins on each metal. The hand-off views are extracted without any top wiring, which the cover keeps off the L.
 
 Bumps and static IR drop
 ------------------------

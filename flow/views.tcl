@@ -4,9 +4,12 @@ set block [ord::get_db_block]
 file mkdir $build/spef
 
 # abstract
-# write_abstract_lef obstructs every layer that a cell draws on, implant, well and base layers included, and fills
-# the outline's notch on every layer. The top routes on M1 to M9 and reaches the pins on the notch edges from the
-# notch, so the obstructions keep those layers only, cut back to the outline.
+# The abstract obstructs each of M1 to M9 over the whole L, so that a top router treats the block's area as taken
+# on every layer and needs no blockages of its own there. Around each pin, on the pin's layer, a window 0.1 um
+# wider than the pin on every side is left out of that cover, and within the window the block's drawn shapes are
+# obstructions instead, as write_abstract_lef gives them with a bloat factor of 0. The top reaches a signal pin on
+# its own layer from outside the outline. write_abstract_lef alone obstructs implant, well and base layers too and
+# fills the notch on every layer; its drawn shapes of the whole block came to 3.8 million rectangles (162 MB).
 file mkdir $build/work
 write_abstract_lef -bloat_factor 0 $build/work/arno_sda_tool.lef
 
@@ -37,10 +40,11 @@ foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
     }
 }
 
-proc outline_parts {rect notches} {
+# the parts of a rectangle outside every hole
+proc outline_parts {rect holes} {
     set parts [list $rect]
-    foreach notch $notches {
-        lassign $notch a1 b1 a2 b2
+    foreach hole $holes {
+        lassign $hole a1 b1 a2 b2
         set kept {}
         foreach part $parts {
             lassign $part x1 y1 x2 y2
@@ -58,48 +62,101 @@ proc outline_parts {rect notches} {
     return $parts
 }
 
-set top_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9}
+set outline [outline_parts [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $notches]
+set top_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# pin windows of each layer, inside the outline, and a 5 um bin index of them
+set margin [expr {round(0.1 * $dbu)}]
+set bin [expr {5 * $dbu}]
+set windows [dict create]
+set bins [dict create]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            foreach part $outline {
+                lassign $part x1 y1 x2 y2
+                lassign $grown a1 b1 a2 b2
+                set window [list [expr {max($x1, $a1)}] [expr {max($y1, $b1)}] [expr {min($x2, $a2)}] [expr {min($y2, $b2)}]]
+                lassign $window a1 b1 a2 b2
+                if {$a1 >= $a2 || $b1 >= $b2} continue
+                dict lappend windows $layer $window
+                for {set i [expr {$a1 / $bin}]} {$i <= $a2 / $bin} {incr i} {
+                    for {set j [expr {$b1 / $bin}]} {$j <= $b2 / $bin} {incr j} {
+                        dict lappend bins $layer,$i,$j $window
+                    }
+                }
+            }
+        }
+    }
+}
+
+# the drawn obstructions of the tool's abstract that fall in a window, clipped to it
+proc window_shapes {layer rect} {
+    global bins bin
+    lassign $rect x1 y1 x2 y2
+    set found {}
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+            if {![dict exists $bins $layer,$i,$j]} continue
+            foreach window [dict get $bins $layer,$i,$j] {
+                lassign $window a1 b1 a2 b2
+                set clipped [list [expr {max($x1, $a1)}] [expr {max($y1, $b1)}] [expr {min($x2, $a2)}] [expr {min($y2, $b2)}]]
+                lassign $clipped c1 d1 c2 d2
+                if {$c1 < $c2 && $d1 < $d2} { lappend found $clipped }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 set source [open $build/work/arno_sda_tool.lef]
 set lef [open $build/arno_sda.lef w]
 set obstructions 0
-set keep 1
-set written 0
-set dropped {}
+set layer ""
+set drawn [dict create]
+set read 0
 while {[gets $source line] >= 0} {
     if {$line eq "  OBS"} {
         set obstructions 1
-    } elseif {$obstructions && $line eq "  END"} {
-        set obstructions 0
-        set keep 1
-    } elseif {$obstructions && [regexp {^\s+LAYER (\S+) ;$} $line -> layer]} {
-        # a layer is written with its first rectangle, as the notch may have been its only one
-        set keep [expr {$layer in $top_layers}]
-        if {!$keep} { lappend dropped $layer }
-        set header $line
         continue
-    } elseif {$obstructions && $keep && [regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x1 y1 x2 y2]} {
-        set rect [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-        set parts [outline_parts $rect $notches]
-        if {$parts eq [list $rect]} {
-            set lines [list $line]
-        } else {
-            set lines [lmap part $parts {string cat $indent "RECT  " [lmap value $part {expr {$value / double($dbu)}}] " ;"}]
-        }
-        if {$lines ne {} && $header ne ""} {
-            puts $lef $header
-            set header ""
-        }
-        foreach line $lines { puts $lef $line }
-        incr written [llength $lines]
-        continue
-    } elseif {$obstructions && $keep} {
-        error "views: unexpected obstruction line: $line"
     }
-    if {$keep} { puts $lef $line }
+    if {$obstructions && $line eq "  END"} {
+        set obstructions 0
+        puts $lef "  OBS"
+        set written 0
+        foreach layer $top_layers {
+            set holes [expr {[dict exists $windows $layer] ? [dict get $windows $layer] : {}}]
+            set rects {}
+            foreach part $outline { lappend rects {*}[outline_parts $part $holes] }
+            if {[dict exists $drawn $layer]} { lappend rects {*}[lsort -unique [dict get $drawn $layer]] }
+            puts $lef "    LAYER $layer ;"
+            foreach rect $rects {
+                puts $lef "      RECT  [lmap value $rect {expr {$value / double($dbu)}}] ;"
+            }
+            incr written [llength $rects]
+            puts "views: abstract $layer: [llength $rects] obstruction rectangles, [llength $holes] pin windows"
+        }
+        puts $lef $line
+        continue
+    }
+    if {$obstructions && [regexp {^\s+LAYER (\S+) ;$} $line -> layer]} continue
+    if {$obstructions && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> x1 y1 x2 y2]} {
+        incr read
+        if {$layer in $top_layers && [dict exists $windows $layer]} {
+            set rect [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+            foreach clipped [window_shapes $layer $rect] { dict lappend drawn $layer $clipped }
+        }
+        continue
+    }
+    if {$obstructions} { error "views: unexpected obstruction line: $line" }
+    puts $lef $line
 }
 close $source
 close $lef
-puts "views: abstract obstructions in $written rectangles, cut back to an outline of [llength $notches] notch rectangles; left out: $dropped"
+puts "views: abstract obstructions in $written rectangles from $read drawn ones, outline of [llength $outline] rectangles"
 
 # netlists
 # fill and tap cells have supply pins only: the timing netlist leaves them out, the LVS netlist keeps them
