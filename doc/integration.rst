@@ -3,7 +3,7 @@ Arno-SDA integration notes
 
 Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder core. It takes 8x8 original blocks and their motion candidates from motion estimation and sends one split tree per 128x128 CTU to mode decision. It is delivered as one flat hardened block, ``arno_sda``, in the ASAP7 PDK at 1.06 GHz (943 ps). The block contains two statistics memories (``fakeram_256x128``) and eight cost banks (``fakeram7_256x32``) in an L-shaped outline, and its power grid is fed directly from the chip's bumps.
 
-The block is released as route-5e, the layout of commit ``d2c2dd1``, signed off by the release run of the whole sign-off (the run record "Release 1.0"). route-5f, the layout that the flow builds from commit ``a66e61c`` on, is not released: its clock tree meets the 60 ps clock-path limit at every pin, and two data pins miss Liberty's slew limit (README). Its IR drop, bump currents and port skew differ from route-5e's by at most 0.1 mV, 0.1 mA and 1 ps, its ``clk`` insertion delay is 5.2 ps longer on average at SS, and its skew 35.5 ps smaller (route-5f, sign-off run). The bumps' currents, the IR drop, the power, the insertion delays and the views' read-back come from route-5e. The pin table and the SDC reference arrivals were measured on route-4, the layout of commit ``5684367``, and name that run; the signal pins and the outline are the same in both, and the clock tree differs. Each figure names the run that made it. A figure marked as an estimate rests on the fixed SRAM powers of the sign-off limits, which add 2.5 mW to each statistics memory and 1.0 mW to each cost bank on top of their Liberty power.
+The block is released as route-5g, the layout that the flow builds from commit ``8ac209d`` on, signed off by the release run of the whole sign-off (the run record "Release 1.1"). Release 1.0 was route-5e, the layout of commit ``d2c2dd1``. route-5g adds the post-route clock wire cuts, which bring every clock-network pin within 60 ps, and repairs data slew with a 10% margin ahead of the repairs' route. Its IR drop, bump currents and port skew differ from route-5e's by at most 0.1 mV, 0.1 mA and 1 ps. The bumps' currents, the IR drop, the power and the insertion delays come from route-5g. The pin table and the SDC reference arrivals were measured on route-4, the layout of commit ``5684367``, and name that run; the signal pins and the outline are the same in all three, and the clock tree differs. Each figure names the run that made it. A figure marked as an estimate rests on the fixed SRAM powers of the sign-off limits, which add 2.5 mW to each statistics memory and 1.0 mW to each cost bank on top of their Liberty power.
 
 Outline and pins
 ----------------
@@ -31,29 +31,29 @@ Bumps and static IR drop
 
 The bumps lie on a 40 um lattice whose origin is the box's lower-left corner. The bump at (40 i, 40 j) is VDD where i + j is even and VSS where it is odd. Each bump is a 16 um square pad on M9 and serves the block only when its whole pad lies over the L. Bumps over the notch belong to the neighbour. The frozen outline takes 18 bumps, nine of each net, and sign-off feeds each pad at 25 points on M9, 4 um apart, over the pad (the specification, section "Power grid").
 
-The current of a bump is the sum of the branch currents that leave its 25 feed points in the IR analysis of the sign-off run, taken from the branches that join a feed node to a node that is not fed (``scripts/bump_currents.py``, which ``make signoff`` runs on the sign-off's IR results). A feed node is held at the supply voltage, the extreme of its net, so all these branches carry current in the same direction and their magnitudes add. In route-5e the nine bumps of each net sum to 116.5 mA, which is the block's 81.5 mW at 0.7 V, so the split is complete. At 1.25 times the workload's power each current scales by 1.25.
+The current of a bump is the sum of the branch currents that leave its 25 feed points in the IR analysis of the sign-off run, taken from the branches that join a feed node to a node that is not fed (``scripts/bump_currents.py``, which ``make signoff`` runs on the sign-off's IR results). A feed node is held at the supply voltage, the extreme of its net, so all these branches carry current in the same direction and their magnitudes add. In route-5g the nine bumps of each net sum to 116.7 mA, which is the block's 81.7 mW at 0.7 V, so the split is complete (sign-off run). At 1.25 times the workload's power each current scales by 1.25.
 
-.. table:: Bumps and their current at workload power, TT, and at 1.25 times (route-5e, release run, an estimate)
+.. table:: Bumps and their current at workload power, TT, and at 1.25 times (route-5g, sign-off run, an estimate)
 
    =======  =======  ====  ============  ==================
    x (um)   y (um)   net   current (mA)  at 1.25 times (mA)
    =======  =======  ====  ============  ==================
-   40       40       VDD   21.4          26.7
-   80       40       VSS   25.6          32.0
-   120      40       VDD   11.6          14.5
-   160      40       VSS   8.4           10.5
+   40       40       VDD   21.4          26.8
+   80       40       VSS   25.6          32.1
+   120      40       VDD   11.6          14.6
+   160      40       VSS   8.5           10.6
    200      40       VDD   7.9           9.9
    240      40       VSS   5.2           6.5
    40       80       VSS   6.8           8.5
    80       80       VDD   9.2           11.5
    120      80       VSS   14.7          18.3
    160      80       VDD   7.6           9.5
-   200      80       VSS   7.3           9.2
-   240      80       VDD   4.9           6.1
-   40       120      VDD   12.6          15.8
-   80       120      VSS   15.0          18.8
-   120      120      VDD   15.4          19.2
-   40       160      VSS   19.4          24.2
+   200      80       VSS   7.4           9.2
+   240      80       VDD   4.9           6.2
+   40       120      VDD   12.7          15.8
+   80       120      VSS   15.1          18.8
+   120      120      VDD   15.4          19.3
+   40       160      VSS   19.3          24.2
    80       160      VDD   26.0          32.4
    120      160      VSS   14.1          17.6
    =======  =======  ====  ============  ==================
@@ -72,9 +72,10 @@ No top-level grid lies between the bumps and the block's mesh, so the whole stat
    committed grid            route-4, own estimate       1.44      1.86      1.80       2.33
    committed grid            route-5, whole sign-off     1.61      1.92      2.01       2.40
    committed grid            route-5e, release run       1.41      1.92      1.76       2.40
+   committed grid            route-5g, sign-off run      1.41      1.92      1.76       2.40
    ========================  ==========================  ========  ========  =========  =========
 
-All figures rest on the fixed SRAM powers and are estimates. In route-4 the worst drops lay under the west cost banks, 25.4 mV on VSS under bank 0 and 19.2 mV on VDD under bank 4. In route-5, with the committed grid, they are 13.45 mV on VSS at the southwest corner beside bank 0 and 11.24 mV on VDD. In route-5e, the released layout, they are 13.5 mV on VSS at (9.4, 20.5) um beside bank 0 and 9.8 mV on VDD at (9.5, 177.4) um beside bank 4 (release run). 
+All figures rest on the fixed SRAM powers and are estimates. In route-4 the worst drops lay under the west cost banks, 25.4 mV on VSS under bank 0 and 19.2 mV on VDD under bank 4. In route-5, with the committed grid, they are 13.45 mV on VSS at the southwest corner beside bank 0 and 11.24 mV on VDD. In route-5e they are 13.5 mV on VSS at (9.4, 20.5) um beside bank 0 and 9.8 mV on VDD at (9.5, 177.4) um beside bank 4 (release run). In route-5g, Release 1.1, they are 13.4 mV on VSS at (9.4, 20.5) um beside bank 0 and 9.87 mV on VDD at (155.9, 167.7) um (sign-off run).
 
 Clocks
 ------
@@ -90,22 +91,22 @@ Clocks
 
 Both clocks take 28 ps of setup and 8 ps of hold uncertainty with 5% OCV on cells and nets. The insertion delay below is measured from the clock port to the register clock pins, each pin counted midway between its early and late arrival.
 
-.. table:: Insertion delay in ps (route-5e, views check, with the SS means also in the release run)
+.. table:: Insertion delay in ps (route-5g, the reports of ``make views``, with the SS means also in the sign-off run)
 
    ===========  ======  =========  ======  ======  ======
    clock        corner  registers  mean    least   most
    ===========  ======  =========  ======  ======  ======
-   ``clk``      SS      13,622     351.4   282.2   423.7
-   ``clk``      TT      13,622     266.8   214.4   325.3
-   ``clk``      FF      13,622     219.9   176.9   271.1
-   ``cfg_clk``  SS      118        146.6   142.7   151.2
-   ``cfg_clk``  TT      118        107.7   105.8   110.3
-   ``cfg_clk``  FF      118        86.9    84.6    88.8
+   ``clk``      SS      13,622     355.9   289.3   394.1
+   ``clk``      TT      13,622     268.0   217.8   299.6
+   ``clk``      FF      13,622     219.4   178.4   247.0
+   ``cfg_clk``  SS      118        146.6   142.8   151.3
+   ``cfg_clk``  TT      118        107.8   105.9   110.2
+   ``cfg_clk``  FF      118        87.0    84.6    88.6
    ===========  ======  =========  ======  ======  ======
 
 Each port budget counts from the clock arrival at a reference register, the register whose arrival lies nearest the mean of its clock, with its late arrival for maximum delays and its early arrival for minimum delays. The top therefore balances the neighbours' registers against the block's mean register arrival and not against the clock pin. The block's ``clk`` pin is a sink with the mean insertion delay of the table, and a neighbour register on the same clock should be clocked at the arrival at ``clk`` plus that mean. Any lead or lag of a neighbour register against the mean adds to or takes from the budgets of section "Port budgets". The same holds for ``cfg_clk`` and the register port.
 
-The written SDC views turn the reference into numbers. Each input delay grows by the reference register's arrival and each output delay shrinks by it. At SS the ``clk`` reference arrives at 343.3 ps (early) and 402.9 ps (late), so ``orig_ready`` reads -22.9 ps (maximum) and -343.3 ps (minimum) against the ``clk`` port (route-4, views check). The sign-off holds the registers at the ports within 5% of the period of the mean (47.2 ps for ``clk``). Route-5e meets this with 43.8 ps at SS on its 2,707 port registers (route-5e, release run); route-4 missed it with 51.4 ps.
+The written SDC views turn the reference into numbers. Each input delay grows by the reference register's arrival and each output delay shrinks by it. At SS the ``clk`` reference arrives at 343.3 ps (early) and 402.9 ps (late), so ``orig_ready`` reads -22.9 ps (maximum) and -343.3 ps (minimum) against the ``clk`` port (route-4, views check). The sign-off holds the registers at the ports within 5% of the period of the mean (47.2 ps for ``clk``). Route-5g meets this with 43.2 ps at SS on its 2,707 port registers (route-5g, sign-off run; route-5e: 43.8 ps); route-4 missed it with 51.4 ps.
 
 Resets
 ------
@@ -165,7 +166,7 @@ In test, each input, ``scan_en`` and ``scan_in`` included, may change from the r
 Power
 -----
 
-.. table:: Power on the workload at TT, 0.7 V (route-5e, release run, an estimate)
+.. table:: Power on the workload at TT, 0.7 V (route-5g, sign-off run, an estimate)
 
    ===============================  ========
    part                             mW
@@ -173,11 +174,11 @@ Power
    macros                           42.9
    combinational cells              19.3
    sequential cells                 10.0
-   clock network                    9.4
-   total                            81.5
+   clock network                    9.5
+   total                            81.7
    ===============================  ========
 
-The workload is the bench's sustained run of eight noise-like candidates per 8x8 with CTUs back to back. Of the macros' 42.9 mW, 13.0 mW are the fixed SRAM powers of the sign-off limits and 29.9 mW their Liberty power. The total draws 116.5 mA from each rail (route-4: 79.7 mW, 113.9 mA).
+The workload is the bench's sustained run of eight noise-like candidates per 8x8 with CTUs back to back. Of the macros' 42.9 mW, 13.0 mW are the fixed SRAM powers of the sign-off limits and 29.9 mW their Liberty power. The total draws 116.7 mA from each rail (route-5e: 81.5 mW, 116.5 mA; route-4: 79.7 mW, 113.9 mA).
 
 Hand-off views
 --------------
@@ -199,7 +200,7 @@ Hand-off views
    ``reports/clock_<mode>_<corner>.txt``   insertion delay and reference register of each clock
    ======================================  ================================================================
 
-The three SPEF files carry the same RC, because the extraction rules hold one process corner, and the corners differ in their Liberty views only. The Liberty models are made without the port driving cells, so the top adds its own drivers. The views of route-5e passed the read-back: the Liberty models' 2,604 setup and 138 clock-to-output arcs at the stream ports equal the block's own timing at each corner within 0.001 ps (route-5e, views check, 0 failed). Note the following limits of the models.
+The three SPEF files carry the same RC, because the extraction rules hold one process corner, and the corners differ in their Liberty views only. The Liberty models are made without the port driving cells, so the top adds its own drivers. The views of route-5g passed the read-back: the Liberty models' 2,604 setup and 138 clock-to-output arcs at the stream ports equal the block's own timing at each corner within 0.001 ps, and the abstract's 3,435 obstruction rectangles (0.4 MB) cover every metal over the L outside the pin windows (route-5g, views check, 0 failed). Note the following limits of the models.
 
 - The models carry neither OCV nor clock uncertainty, so the top applies 5% derate on cells and nets, 28 ps of setup uncertainty and 8 ps of hold uncertainty to them.
 - Each output has one clock-to-output arc, the late one, and no separate minimum arc. Hold at the inputs of the neighbours that the block drives must be checked with ``arno_sda.v`` and the SPEF.

@@ -257,3 +257,56 @@ Still open after route-5f:
 
 - Data slew: the repairs before the full route leave nets within a few ps of Liberty's 320 ps, and the route moved ``net23129``'s far loads by 28 ps. The cut belongs in ``flow/eco_repair.tcl``, ahead of the full route: a slew margin for ``repair_design``, or the clock stage's wire cuts applied to data loads near the limit.
 - The clock wire cuts belong in the clock-tree stage too, where the SRAM clock buffers are moved up the tree without being moved in place; the post-route cut makes up for that on a routed database.
+
+Data slew margin before the repairs' route (route-5g)
+-----------------------------------------------------
+
+Cause: the repairs in ``flow/eco_repair.tcl`` read the extraction of the first detailed route and repaired data slew to Liberty's 320 ps exactly. The repairs' full route then lays every wire anew, and on route-5f it laid the 173 um wire of ``net23129`` to its two far loads longer than before: they read 318.2 ps on route-5e and 346.5 ps on route-5f, 28 ps (8.9%) more. A repeater stage on the routed database had stopped on DRT-1231 (above).
+
+Fix (commit ``8ac209d``): ``repair_design -slew_margin 10`` in ``flow/eco_repair.tcl``, so data pins are repaired to 288 ps at SS ahead of the full route. Nothing else changed; the chain was run again from ``5_4_eco_repair`` on route-5's ``5_3_eco`` (``make gds NUM_CORES=12``), giving route-5g.
+
+- ``5_4_eco_repair``: the margin found 9 nets and inserted 10 buffers (route-5f: 2 nets, 2 buffers); the clock wire cuts were the same 26 repeaters and 7 moves; 1,066 cells added (by difference 1,023 hold buffers), 172 with a new master.
+- ``5_5_eco_route``: 1 h 20 min in 7 iterations (38,432, 5,557, 3,949, 116, 4, 4, 0 violations), peak 40.9 GB, 782,215 um of wire.
+- ``5_6_eco``: on the route's extraction setup read -11.3 ps at SS and hold -0.2 ps at FF; 187 swaps to SLVT took setup to +1.3 ps. ``5_7_eco_hold``: 2 swaps took hold at FF from -0.42 to +1.26 ps.
+- The loads of ``net23129``: ``place23127/A`` reads 15.1 ps at SS behind its new buffer (flow's extraction of ``5_7_eco_hold``).
+
+The whole sign-off on route-5g (``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=14`` at commit ``344f8d5``, ``signoff/pending`` empty) ended ``SIGNOFF PASS arno_sda: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` and wrote ``runs/signoff.csv``; the project's own checks in the same run passed 10 of 10, ``scripts/check_clock_tree`` 12 of 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5f (sign-off run)
+     - route-5g (sign-off run)
+   * - setup WNS at SS / TT / FF, func
+     - +0.87 / +130.4 / +187.9 ps
+     - +1.26 / +124.2 / +187.3 ps
+   * - hold WNS at SS / TT / FF
+     - +15.6 / +8.2 / +0.73 ps
+     - +16.4 / +8.5 / +1.41 ps
+   * - data pins over 320 ps at SS
+     - 2, worst 346.5 ps
+     - 0, worst 307.7 ps at ``_168224_/A`` (299.7 ps at TT, 309.8 ps at FF)
+   * - register clock pins at TT (sign-off)
+     - worst 47.4 ps
+     - worst 49.4 ps
+   * - clock-network pins over 60 ps at SS (``scripts/check_clock_tree``)
+     - 0, worst 55.7 ps
+     - 0, worst 53.0 ps
+   * - ``clk`` latency at SS, mean and skew
+     - 356.6 ps, 106.0 ps
+     - 355.9 ps, 104.8 ps
+   * - ``clk`` port skew at SS (limit 47.2 ps)
+     - 43.0 ps
+     - 43.2 ps
+   * - IR drop at workload, VDD and VSS
+     - 1.41%, 1.92%
+     - 1.41% (9.87 mV), 1.92% (13.4 mV)
+   * - power
+     - 81.7 mW
+     - 81.7 mW (42.9 mW in the macros)
+   * - placed cells, cell area, wire length
+     - 127,039, 17,402 um2, 782,353 um
+     - 127,047, 17,404 um2, 782,216 um
+
+The worst data pin, ``_168224_/A``, stands 12.3 ps under the limit at SS after the route; the margin of 10% took the route's growth on this layout, and a larger change of a wire by the route would need a larger one.

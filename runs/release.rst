@@ -1,7 +1,82 @@
 Releases
 ========
 
-Release 1.0 (route-5e, commit ``d2c2dd1``) is the only release. route-5f, the layout that the chain builds from commit ``a66e61c`` on (``runs/closure.rst``), passes the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it is not released.
+Release 1.1 (route-5g) is the current release. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+
+Release 1.1 (route-5g)
+----------------------
+
+Release 1.1 of Arno-SDA is the layout route-5g, signed off by one run of ``make signoff RELEASE=1 NUM_CORES=12 SIGNOFF_JOBS=14`` in the checkout at commit ``8023862``. While it ran, README, ``doc/integration.rst``, ``doc/images/layout.png`` and the records in ``runs/`` were being edited for this release; ``signoff/``, ``rtl/``, ``tb/``, ``constraints/``, ``flow/``, ``scripts/`` and ``tests/`` were as committed. ``RELEASE=1`` makes ``scripts/run_signoff`` call ``signoff run signoff/arno_sda.toml --release``, in which nothing may be open; ``signoff/pending`` was empty. It followed the sign-off run with ``RECORD=1`` at commit ``344f8d5`` (``SIGNOFF PASS arno_sda: 28 passed``), which wrote ``runs/signoff.csv``, since the two flags cannot be combined.
+
+How the databases were built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` first brings ``build/arno_sda/6_final.gds`` up to date by the content stamps of each stage's inputs. At ``8023862`` every stage was up to date, so the run built nothing:
+
+- synthesis to detailed route (``5_2_route.odb``) and the first swaps (``5_3_eco``) were built by earlier commits (route-5, ``runs/closure.rst``), whose stage scripts are unchanged;
+- ``5_4_eco_repair`` to the GDS were built by ``make gds NUM_CORES=12`` at commit ``8ac209d``, the first commit with the data slew margin (about 1 h 40 min).
+
+No run from an empty ``build/`` was made at the release commit; on this machine that takes about five hours.
+
+Verdict
+~~~~~~~
+
+``SIGNOFF PASS arno_sda: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (report ``build/signoff/arno_sda/report.json``, ``"release": true``), in about 52 min. The groups and their times (s): lock 0, design 86, bench 71, coverage 146, mutants 704, gatesim 437, size 31, equiv 262, rtl 842, structure 61, crossings 166, placement 110, macros 654, grid 144, routing 3,134, power 648, ir 872, drc 712, lvs 506, corners 738, parasitics 735, slack 738, clocks 2,764, electrical 735, sdc 2,766, constrained 2,764, exceptions 2,764, goals 0, record 0. The record check found every recorded figure within its tolerance of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run of route-5g
+     - release run of route-5e (Release 1.0)
+   * - setup WNS, func, SS / TT / FF
+     - +1.26 / +124.2 / +187.3 ps
+     - +0.18 / +129.1 / +185.8 ps
+   * - hold WNS, SS / TT / FF (func and shift alike)
+     - +16.4 / +8.5 / +1.41 ps
+     - +11.3 / +6.3 / +0.54 ps
+   * - shift setup WNS at SS
+     - +4.86 ns
+     - +4.86 ns
+   * - register clock pins over 60 ps at TT
+     - 0, worst 49.4 ps
+     - 0, worst 47.6 ps
+   * - ``clk`` port skew at SS
+     - 43.2 ps (limit 47.2 ps)
+     - 43.8 ps
+   * - data pins over 320 ps
+     - 0, worst 307.7 ps at SS, 309.8 ps at FF
+     - 0, worst 318.2 ps at SS
+   * - IR drop at workload, VDD / VSS
+     - 1.41% / 1.92% (9.87 mV / 13.4 mV)
+     - 1.41% / 1.92% (9.8 mV / 13.5 mV)
+   * - power on the workload at TT
+     - 81.7 mW (42.9 mW in the macros)
+     - 81.5 mW
+   * - cells placed, cell area, wire length
+     - 127,047, 17,404 um2, 782,216 um
+     - 126,849, 17,384 um2, 780,020 um
+   * - coverage, lines / branches
+     - 99.9% / 98.6%
+     - 99.9% / 98.6%
+   * - mutants caught, all / control
+     - 86.7% / 95.0%
+     - 86.7% / 95.0%
+
+The IR figures are estimates resting on the fixed SRAM powers of the sign-off limits; at 1.25 times the workload's power they are 1.76% and 2.40%.
+
+Own checks in the same run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/run_signoff`` ran the project's own checks on the same layout and parasitics, and all 10 passed: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.0%, utilization 59.7% of the L), floorplan 14/14 (55.5% of the L on the placed database), the fault cases of the own checks 6/6, clock tree 12/12 (every clock-network pin within 60 ps in both modes at every corner, worst 53.0 ps at SS; ``clk`` latency 289.3 to 394.1 ps at SS, mean 355.9 ps, skew 104.8 ps; SRAMs 38 to 107 ps ahead of the register mean; clock gates 87.7 ps ahead of their registers on average, 113.9 ps at most), shift coverage 3/3 (all 13,750 register clock pins get their active edge in shift), IR maps and bump currents written (up to 26.0 mA a bump at workload, 32.4 mA at 1.25 times). ``make signoff`` ended without an error.
+
+What the release does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF passes by 1.41 ps, with no margin for the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top.
+- The worst data pin reads 307.7 ps at SS and 309.8 ps at FF against 320 ps; the 10% margin of the repairs covered the route's growth on this layout only.
+- The clock wire cuts run after detailed route; the clock-tree stage itself still leaves the SRAM clock buffers that it moves up the tree where they stood. ``clk`` skew is 104.8 ps at SS.
+- The hand-off views were rebuilt from this database by ``make views`` and ``scripts/check_views`` passed on them (0 failed, 1,149 s, beside the release run), with the new abstract (3,435 obstruction rectangles, 0.4 MB).
 
 Release 1.0 (route-5e)
 ----------------------

@@ -258,3 +258,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 17,402
      - ``closure.rst``
+   * - route-5g
+     - route-5's detailed route, post-route repairs with the clock wire cuts and a 10% data slew margin, their route, swaps, hold swaps, fill, GDS, whole sign-off (extracted; PASS)
+     - 1.26
+     - 0.0
+     - 1.41
+     - 0
+     - 0
+     - 17,404
+     - ``closure.rst``, ``release.rst``

@@ -2,45 +2,45 @@
 
 Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder core. It takes 8x8 original blocks and their motion candidates from motion estimation, keeps the cheapest candidate of each 8x8 by its Hadamard cost, reduces each 8x8 to a statistics word, and walks each 128x128 CTU's split tree depth first to choose its quad, binary and ternary splits. The chosen tree leaves on a 64-bit stream to mode decision. The block is one flat hardened level, `arno_sda`, in ASAP7 at 1.06 GHz, with two statistics SRAMs and eight cost banks in an L-shaped outline.
 
-![Routed design at W = 268.974 um (route-5f): the cost banks stand in two rows along the west arm's edges, the statistics memories in its east part](doc/images/layout.png)
+![Routed design at W = 268.974 um (route-5g): the cost banks stand in two rows along the west arm's edges, the statistics memories in its east part](doc/images/layout.png)
 
-The picture shows the final routed database of route-5f (`make image-final`) with its signal layers.
+The picture shows the final routed database of route-5g (`make image-final`) with its signal layers.
 
 ## Targets and results
 
-Figures come from the runs named; `runs/runs.rst` lists them. route-5f is the layout that this flow builds: route-5's synthesis, placement, clock tree, global and detailed route (built by the flow of commit `5fc3fdc`), then the post-route stages of `make eco` of commit `a66e61c` on, which cut the long clock wires before the repairs' route. Its figures come from the whole sign-off run on it (`make signoff RECORD=1`, 14 jobs) and the project's own checks in the same run. route-5e, the layout of commit `d2c2dd1` without the clock wire cuts, is Release 1.0 (`runs/release.rst`); its figures are given where they differ.
+Figures come from the runs named; `runs/runs.rst` lists them. route-5g is the layout that this flow builds and Release 1.1: route-5's synthesis, placement, clock tree, global and detailed route (built by the flow of commit `5fc3fdc`), then the post-route stages of `make eco` of commit `8ac209d` on, which cut the long clock wires and repair data slew with a 10% margin before the repairs' route. Its figures come from the whole sign-off run on it (`make signoff RECORD=1`, 14 jobs, at commit `344f8d5`) and the project's own checks in the same run. route-5f (without the slew margin) and route-5e (Release 1.0, without the clock wire cuts) are given where they differ.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | met at every corner in both modes: +0.87 ps at SS, +130.4 ps at TT and +187.9 ps at FF in func; shift at least +4.87 ns (route-5e: +0.18 ps at SS) | route-5f, sign-off run |
-| hold | SS, TT and FF, both modes | met: +15.6 ps at SS, +8.2 ps at TT, +0.73 ps at FF, the same in func and shift (route-5e: +0.54 ps at FF; route-5: -13.4 ps at FF on 17 endpoints) | route-5f, sign-off run |
-| clock-pin slew | 60 ps (ASAP7) | no register clock pin over 60 ps at TT, worst 47.4 ps (route-5: 3, worst 77.2 ps); port skew within the limit (43.0 ps against 47.2 ps for `clk` at SS); every clock-network pin (buffers, gates, SRAM and register clock pins) within 60 ps in both modes at every corner, worst 55.7 ps at SS at `clkbuf_leaf_8_clk_regs/A` (route-5e: 37 buffer inputs over at SS, worst 128.4 ps) | route-5f, sign-off run, `scripts/check_clock_tree` |
-| data slew and load | Liberty's 320 ps and 23.04 fF | 2 pins over at SS (346.5 ps) and TT (326.6 ps), `place23127/A` and `place23128/A`, listed in `signoff/pending`; none at FF; capacitance within the limit (route-5e: no pin over, worst 318.2 ps on the same pin; route-5: 78 pins) | route-5f, sign-off run |
-| clock tree | insertion delay and skew recorded | `clk` latency 290.3 to 396.4 ps (mean 356.6 ps), 106.0 ps of skew at SS (route-5e: 141.5 ps); SRAMs 38 to 107 ps ahead of the register mean; clock gates 87.7 ps ahead of their registers on average, 113.4 ps at most | route-5f, `scripts/check_clock_tree` |
+| core clock | 943 ps at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | met at every corner in both modes: +1.26 ps at SS, +124.2 ps at TT and +187.3 ps at FF in func; shift at least +4.86 ns (route-5f: +0.87 ps, route-5e: +0.18 ps at SS) | route-5g, sign-off run |
+| hold | SS, TT and FF, both modes | met: +16.4 ps at SS, +8.5 ps at TT, +1.41 ps at FF, the same in func and shift (route-5f: +0.73 ps, route-5e: +0.54 ps at FF; route-5: -13.4 ps at FF on 17 endpoints) | route-5g, sign-off run |
+| clock-pin slew | 60 ps (ASAP7) | no register clock pin over 60 ps at TT, worst 49.4 ps (route-5: 3, worst 77.2 ps); port skew within the limit (43.2 ps against 47.2 ps for `clk` at SS); every clock-network pin (buffers, gates, SRAM and register clock pins) within 60 ps in both modes at every corner, worst 53.0 ps at SS at `u_split_evaluator.route_bank[1]$_DFF_P_/CLK` (route-5e: 37 buffer inputs over at SS, worst 128.4 ps) | route-5g, sign-off run, `scripts/check_clock_tree` |
+| data slew and load | Liberty's 320 ps and 23.04 fF | no pin over at any corner, worst 307.7 ps at SS, 299.7 ps at TT and 309.8 ps at FF at `_168224_/A`; capacitance within the limit, worst 14.3 fF (route-5f: 2 pins over, 346.5 ps at SS; route-5: 78 pins) | route-5g, sign-off run |
+| clock tree | insertion delay and skew recorded | `clk` latency 289.3 to 394.1 ps (mean 355.9 ps), 104.8 ps of skew at SS (route-5e: 141.5 ps); SRAMs 38 to 107 ps ahead of the register mean; clock gates 87.7 ps ahead of their registers on average, 113.9 ps at most | route-5g, `scripts/check_clock_tree` |
 | throughput | at most 8,400 / LANES cycles per eight-candidate CTU | 4,096 cycles at LANES = 2 (8,192 lane-cycles) | bench `test=workload` |
 | walk and emission | at most 2,700 cycles per CTU | 1,704 for a noise CTU and 2,419 for a 511-code tree (RTL, back-end unit bench); 1,700 and 2,415 (model) | `tb/run_backend_bench`, `model/cycle_model.py` |
 | parent record after last child | at most 6 cycles without contention | 6 over the 1,386 parents of a noise CTU and of a 511-code tree, RTL and cycle model agreeing parent by parent; held by an RTL assertion in every bench run | `tb/run_backend_bench`, bench |
-| coverage | 90% of lines and branches | 99.9% of lines, 98.6% of branches | route-5f, sign-off run |
-| instances | about 50,000 (110,000 in the locked limits, from the trial synthesis) | 109,769 after synthesis; 127,039 placed in the final layout (fill and taps aside) | route-5f, sign-off run |
-| utilization | 54% of the L at RTL freeze | 53.97% at freeze; 55.5% of the L placed (with taps), 59.7% in the final layout (taps aside) | `runs/rtl_freeze.rst`, route-5f `scripts/check_floorplan` and `scripts/check_layout` |
-| SLVT share | at most 28% of instances | 15.1% (19,134 of 126,964) | route-5f, `scripts/check_layout` |
-| static IR drop | at most 2.4% per rail at workload power, 3% at 1.25 times | VDD 1.41% and VSS 1.92% at workload; 1.76% and 2.40% at 1.25 times (static drop is linear in current); estimates resting on the fixed SRAM powers, maps in `doc/images/ir_VDD.png` and `ir_VSS.png` | route-5f, sign-off run |
-| power | | 81.7 mW on the workload at TT, of which 42.9 mW in the macros | route-5f, sign-off run |
-| routing | signals M1 to M7, M8 and M9 power only; DRC and LVS clean | signals on M2 to M7, no router violation, no DRC violation of a judged rule, LVS passed | route-5f, sign-off run |
+| coverage | 90% of lines and branches | 99.9% of lines, 98.6% of branches | route-5g, sign-off run |
+| instances | about 50,000 (110,000 in the locked limits, from the trial synthesis) | 109,769 after synthesis; 127,047 placed in the final layout (fill and taps aside) | route-5g, sign-off run |
+| utilization | 54% of the L at RTL freeze | 53.97% at freeze; 55.5% of the L placed (with taps), 59.7% in the final layout (taps aside) | `runs/rtl_freeze.rst`, route-5g `scripts/check_floorplan` and `scripts/check_layout` |
+| SLVT share | at most 28% of instances | 15.0% (19,093 of 126,972) | route-5g, `scripts/check_layout` |
+| static IR drop | at most 2.4% per rail at workload power, 3% at 1.25 times | VDD 1.41% (9.87 mV) and VSS 1.92% (13.4 mV) at workload; 1.76% and 2.40% at 1.25 times (static drop is linear in current); estimates resting on the fixed SRAM powers, maps in `doc/images/ir_VDD.png` and `ir_VSS.png` | route-5g, sign-off run |
+| power | | 81.7 mW on the workload at TT, of which 42.9 mW in the macros | route-5g, sign-off run |
+| routing | signals M1 to M7, M8 and M9 power only; DRC and LVS clean | signals on M2 to M7, no router violation, no DRC violation of a judged rule, LVS passed | route-5g, sign-off run |
 
 RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps, and lists the two changes made since, each with its reason.
 
-Release 1.0 is route-5e, signed off by its release run: `SIGNOFF PASS arno_sda: 29 passed`, with `signoff/pending` empty (`runs/release.rst`). On it `scripts/check_clock_tree` failed on 37 buffer inputs of the tree's trunk nets over 60 ps at SS.
+Release 1.1 is route-5g, signed off by its release run (`make signoff RELEASE=1` at commit `8023862`): `SIGNOFF PASS arno_sda: 29 passed`, with `signoff/pending` empty (`runs/release.rst`). Its sign-off run (`RECORD=1`, at commit `344f8d5`) ended `SIGNOFF PASS arno_sda: 28 passed` and wrote `runs/signoff.csv`. The project's own checks passed 10 of 10 in both runs, with the same figures: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.0%), floorplan 14/14 (utilization judged on the placed database, 55.5%), clock tree 12/12 (every clock-network pin within 60 ps in both modes at every corner, worst 53.0 ps at SS), shift coverage 3/3, the fault cases of the own checks 6/6, IR maps and bump currents written (up to 26.0 mA a bump at workload, 32.4 mA at 1.25 times).
 
-route-5f, which this flow builds, cuts those wires after detailed route (`runs/closure.rst`). Its whole sign-off run ended `SIGNOFF OPEN arno_sda (not signed off): 27 passed; open: electrical`: two data pins over Liberty's 320 ps at SS and TT, listed in `signoff/pending`. The repairs' route laid the wire to them 173 um long, across the notch, where route-5e's read 318.2 ps. `runs/signoff.csv` holds this run's figures. The project's own checks in the same run: all 10 passed: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.1%), floorplan 14/14 (utilization judged on the placed database, 55.5%), clock tree 12/12 (every clock-network pin within 60 ps in both modes at every corner, worst 55.7 ps at SS), shift coverage 3/3, the fault cases of the own checks 6/6, IR maps and bump currents written (up to 25.9 mA a bump at workload, 32.4 mA at 1.25 times).
+Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` failed on 37 buffer inputs of the tree's trunk nets over 60 ps at SS. route-5f cut those wires after detailed route, and its sign-off run was open on two data pins over Liberty's 320 ps, which the repairs' full route had laid 28 ps slower than the repairs read them; route-5g repairs data slew to 10% under the limit before that route (`runs/closure.rst`).
 
 ## Open points
 
-- Hold at FF passes by 0.73 ps only on route-5f (0.54 ps on route-5e), which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) swaps flavors on the few endpoints under 0.5 ps, and the hold repair before the repairs' route uses a 6 ps margin, which the route takes back.
-- Data slew: on route-5f two loads of `net23129` read 346.5 ps at SS against Liberty's 320 ps. A repeater stage on the routed database was written and run, and its incremental detailed route stopped on DRT-1231 after 53 min (`runs/closure.rst`); the cut belongs ahead of the repairs' full route, in `flow/eco_repair.tcl`.
-- Clock tree: the clock wire cuts run after detailed route; the clock-tree stage still moves the SRAM clock buffers up the tree without moving them in place. `clk` skew is 106.0 ps at SS, the clock gates lead their registers by 87.7 ps on average (most 113.4 ps), and the SRAMs are clocked 38 to 107 ps ahead of the register mean.
-- `scripts/check_floorplan` holds the placed database to the utilization band of 48 to 60% (55.5% on route-5f); on the final layout it prints the figure (60.2% with taps) and judges the other items there.
-- The instance count is about 2.5 times the first estimate of 50,000 (127,039 cells in the final layout of route-5f), against the locked planned size of 110,000.
+- Hold at FF passes by 1.41 ps only on route-5g, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) swaps flavors on the few endpoints under 0.5 ps, and the hold repair before the repairs' route uses a 6 ps margin, which the route takes back.
+- Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
+- Clock tree: the clock wire cuts run after detailed route; the clock-tree stage still moves the SRAM clock buffers up the tree without moving them in place. `clk` skew is 104.8 ps at SS, the clock gates lead their registers by 87.7 ps on average (most 113.9 ps), and the SRAMs are clocked 38 to 107 ps ahead of the register mean.
+- `scripts/check_floorplan` holds the placed database to the utilization band of 48 to 60% (55.5% on route-5g); on the final layout it prints the figure (60.2% with taps) and judges the other items there.
+- The instance count is about 2.5 times the first estimate of 50,000 (127,047 cells in the final layout of route-5g), against the locked planned size of 110,000.
 - The plan puts every cost bank within about 60 um of the evaluator. With the rows along both edges of the 179 um arm, the row centres lie 135 um apart, so no placement meets that for both rows.
 - The six-cycle parent bound is enumerated only for walks with early termination off and depth limits that allow every option; 1,363 parents meet it with no margin. Other settings rest on the RTL assertion.
 - Early termination no longer shortens the walk, since the walker sends every state; it changes only the options compared.
@@ -48,8 +48,8 @@ route-5f, which this flow builds, cuts those wires after detailed route (`runs/c
 - Assertions in `stats_pack`, `split_evaluator` and `satd_lane` still fire from random register values before the reset has acted; those of `sample_input` wait for it.
 - The rtl check compares the statistics fields and the evaluator's window registers through their fan-out, because synthesis renames their bits by a flat index and drops constant ones (`[[retimed]]` in `signoff/arno_sda.toml`).
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
-- `make views` rebuilt every view from route-5e and `scripts/check_views` passed on them (0 failed, 1,057 s); the LEF abstract is 161 MB, most of it drawn M1. On route-5f `make views` rebuilt them and `scripts/check_views` passed (0 failed, 2,340 s, beside other runs); the LEF is 162 MB.
-- The release run of route-5e and the sign-off run of route-5f used databases already built, found up to date by their content stamps; no run from an empty `build/` was made at either commit (`runs/release.rst`).
+- `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
+- The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
 - CI takes about 37 min against an aim of 20: `.ci/run` in a clean checkout of commit `78500b1` with an empty HOME passed 6 of 6 steps, the sign-off of sources in 202 s and the flow to placement in 1,905 s, one after the other (a views check ran beside it).
 
 ## Building
