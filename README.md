@@ -50,7 +50,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
 - The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
-- CI takes about 37 min against an aim of 20: `.ci/run` in a clean checkout of commit `78500b1` with an empty HOME passed 6 of 6 steps, the sign-off of sources in 202 s and the flow to placement in 1,905 s, one after the other (a views check ran beside it).
+- CI takes about 34 min against an aim of 20: `.ci/run` in a clean clone of commit `a710fb3` with an empty HOME passed 6 of 6 steps, the sign-off of sources in 191 s and the flow to placement in 1,694 s, one after the other. Running the sign-off of sources beside placement would save about 3 min; it is not done, since those groups and synthesis's netlist have not been shown to stay apart.
 
 ## Building
 
