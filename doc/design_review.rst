@@ -82,3 +82,53 @@ The plan was checked against the requirements by working concrete cases through 
      - high
      - The walker sends all 1,386 states above 8x8 in a fixed post-order from constant per-shape maps, with shape delays that spread parents over several steps. Records depend only on their state, so the trees are unchanged; early termination no longer shortens the walk. The longest stage measured 957 ps against 970 ps for the reference stage, and walk plus emission is 1,700 cycles for a noise CTU and 2,415 for the longest tree.
      - all bench runs; the parent-bound assertion; ``model/cycle_model.py``. The delay table was found by trial, so the parent bound rests on the assertion in the bench runs, not on a proof.
+
+Clock gating of the SRAMs
+-------------------------
+
+The plan to clock each SRAM through a gate of its own, opened by its ``ce_in``, was checked in the same way before the RTL changed, against the requirements, the specification and the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - The plan put the wrapper's ICGx1 in place of the buffer beside the macro. Driving the 25 fF clock pin at SS with a 40 ps input slew, it rises in 196 ps with a 385 ps transition (237 ps at TT), beyond the macros' 227 ps table and the 60 ps clock-pin limit. ICGx4 still gives 102 ps.
+     - high
+     - The gate stands beside the macro and drives the buffer that was there before, so the macro pin keeps its buffer and the gate sees one buffer input.
+     - ``scripts/check_clock_tree`` on the clock-tree database
+   * - R16
+     - With the gate's delay in the branch, the buffer that feeds it must sit high enough in the tree for the macro pin to lead the registers by 40 ps. A shallower tree leaves less room: below a mean insertion of about the branch's own delay plus 40 ps the lead cannot be met and the read paths lose setup.
+     - medium
+     - The clock-tree stage prints each macro's lead after moving its buffer. A shallower tree is judged with these lines and the read paths' slack.
+     - clock-tree stage log, ``clock tree: ... against the register mean`` lines
+   * - R17
+     - The plan's assertion compared the gate's enable with ``ce_in``, which is the same net, so it could not fail.
+     - low
+     - Each wrapper counts the macro's clock edges against the cycles in which its gate is enabled or ``scan_en`` is high.
+     - ``tests/cases/bench_sram_gate_open.sed`` and ``tests/cases/bench_stats_gate_write_only.sed`` in ``tb/run_bench_cases``
+   * - R18
+     - With ``rst_n`` asserted in mid-walk, the walk's registers keep their values until the first edge that sees the synchronized reset, so a bank's gate can open at that edge. The plan claimed that no gate opens in reset.
+     - low
+     - The claim and the assertion start at the second edge of a reset.
+     - ``test=rst_stream``, ``test=reset_phase``
+   * - R19
+     - The plan said emission issues no reads while ``tree_ready`` is low. Only capture and resume wait for the stream, so locate and read go on until the two-entry queue is full, and capture then reads ``rd_out`` for the whole stall.
+     - low
+     - The reason is restated. No bank is accessed while capture waits, so its ``rd_out`` holds as before.
+     - ``test=backpressure``
+   * - R20
+     - The plan's fallback for the statistics memories took ``leaf_read`` as known a cycle ahead. It depends on ``leaf_count``, which the evaluator advances in the same cycle.
+     - low
+     - The fallback is dropped. The statistics memories' enables come from few levels of logic and use the direct enable.
+     - clock-tree stage timing of the gate enables
+   * - R21
+     - The plan's saving kept two buffers per macro while its clock-tree section replaced one of them by the gate.
+     - low
+     - Both buffers stay and the gate is added between them. Its cost is counted in the power record.
+     - ``runs/power.rst``

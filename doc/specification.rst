@@ -216,6 +216,10 @@ Memories
 
 Both macros are single-port, read one cycle after the address with the old contents during a write, and have only a typical timing view, which takes a 10% derate. Their behavioural models in ``rtl/`` replace the kit's, whose write ORs new data into the old word.
 
+Both macros draw 1.345 pJ at each edge of their clock pin whether ``ce_in`` is high or not, so each macro is clocked through a clock gate of its own, opened by its ``ce_in``. The gate is an ICG in the wrapper (``cost_bank``, and each slot of ``stats_memory``) whose test enable is ``scan_en``. A macro does nothing at an edge with ``ce_in`` low and keeps ``rd_out``, so it sees the same effective edges as an ungated macro and its read data is the same in every cycle, also while the tree stream is held and the emission waits in its capture step. No gate opens from the second edge of a reset on. Shift opens every gate. Capture opens a gate exactly when the scanned state enables its macro, as the functional logic would. Each wrapper asserts, from the first reset on, that its macro gets exactly the clock edges of the cycles in which the gate is enabled or ``scan_en`` is high, and that no gate opens from the second edge of a reset.
+
+The gate stands beside the macro's clock pin, with a buffer between them, since no ICG of the kit drives the 25 fF pin within the clock slew limit (ICGx1 gives about 385 ps at SS). The clock-tree stage feeds each gate by a buffer of its own from the parent net of the nearest leaf of the ungated register tree, and moves that buffer up the tree until the macro pin is clocked at least 40 ps ahead of the registers' mean at SS, which the read paths need. The gate's enable is the macro's ``ce_in`` path, now ending at the gate's latch, whose clock pin is reached a gate and a buffer earlier than the macro's. That path loses the gate and buffer delays and the gate's setup, less the 55 ps of the macro's setup with its derate.
+
 Clocks, resets and modes
 ------------------------
 
@@ -411,13 +415,17 @@ Fault cases of the bench and of the RTL checks
    * - run
      - expected outcome
    * - 12 runs of ``test=tree_format`` from random register values (``+verilator+rand+reset+2``)
-     - no assertion of ``sample_input`` fires, since its checks start once a reset has acted
-   * - the same runs with the hold-off taken out (``tests/cases/bench_sample_input_unguarded.sed``)
-     - assertions of ``sample_input`` fire before the reset
+     - no RTL assertion fires, since every module's checks start once a reset has acted
+   * - the same runs with the hold-off taken out (``tests/cases/bench_checks_unguarded.sed``)
+     - RTL assertions fire before the reset
    * - ``scan_en`` raised for four cycles in functional traffic (``tests/cases/bench_scan_en_in_traffic.args``)
      - the first error is ``sample_input``'s check that a lane pairs a candidate with its own original
+   * - ``test=workload`` with a cost bank's clock gate held open (``tests/cases/bench_sram_gate_open.sed``)
+     - the first error is the bank's check that its macro gets exactly the clock edges of its enabled cycles
+   * - ``test=workload`` with a statistics memory's clock gate opened by writes alone (``tests/cases/bench_stats_gate_write_only.sed``)
+     - the first error is the same check in ``stats_memory``
 
-Assertions of ``stats_pack``, ``split_evaluator`` and ``satd_lane`` still fire from random register values before the reset has acted, so the random-start runs count the failures of ``sample_input`` alone and carry on past the others. ``tb/run_backend_bench`` fails on ``tests/cases/bench_parent_lags_bad.txt`` (one parent's lag changed) and on ``tests/cases/bench_backend_ctu_bad.txt`` (one code of a tree changed).
+``tb/run_backend_bench`` fails on ``tests/cases/bench_parent_lags_bad.txt`` (one parent's lag changed) and on ``tests/cases/bench_backend_ctu_bad.txt`` (one code of a tree changed).
 
 Mutants that no port sequence shows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

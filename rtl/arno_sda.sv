@@ -285,6 +285,8 @@ module arno_sda
 
   stats_memory u_stats_memory (
     .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
     .stats_wr_en   (stats_wr_en),
     .stats_wr_slot (stats_wr_slot),
     .stats_wr_addr (stats_wr_addr),

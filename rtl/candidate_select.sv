@@ -177,8 +177,17 @@ module candidate_select #(
     choice_slot      <= closed_slot;
   end
 
+  // checks start once a reset has acted, since the state before it is whatever power-up left
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert ((closing_lane & (closing_lane - 1'b1)) == '0)
       else $error("candidate_select: two candidates close in one cycle");
     end

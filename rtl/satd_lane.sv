@@ -173,8 +173,17 @@ module satd_lane (
     out_satd <= total[15:1];
   end
 
+  // checks start once a reset has acted, since the state before it is whatever power-up left
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && valid[4]) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen && valid[4]) begin
       assert (!total[0])
       else $error("satd_lane: odd absolute transform sum");
     end

@@ -881,6 +881,8 @@ module split_evaluator
   for (genvar b = 0; b < 8; b++) begin : bank
     cost_bank u_cost_bank (
       .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),
@@ -1020,8 +1022,17 @@ module split_evaluator
     end
   end
 
+  // checks start once a reset has acted, since the state before it is whatever power-up left
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       for (int k = 0; k < 14; k++) begin
         if (lane_load[k] && !bank_hit[r_lane_bank[k]] && !(r_final && forward_now[k])) begin
           assert (written[r_lane_bank[k]][r_address[r_lane_bank[k]]])
@@ -1064,12 +1075,12 @@ module split_evaluator
       end else if (slot_valid[j]) begin
         slack[j] <= slack[j] - 5'd1 + 5'(contention[j]);
       end
-      if (!rst && slot_valid[j] && freed[j]) begin
+      if (!rst && reset_seen && slot_valid[j] && freed[j]) begin
         assert (slack[j] >= 5'd8 && slack[j] < 5'd24)
         else $error("split_evaluator: parent in slot %0d written later than six cycles after its last child", j);
       end
     end
-    if (!rst && buffer_push) begin
+    if (!rst && reset_seen && buffer_push) begin
       assert (!buffer_valid[buffer_tail])
       else $error("split_evaluator: write buffer overflow");
     end

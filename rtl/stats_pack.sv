@@ -758,8 +758,17 @@ module stats_pack
     assign slot_number[s] = number_store;
   end
 
+  // checks start once a reset has acted, since the state before it is whatever power-up left
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert ((closing_lane & (closing_lane - 1'b1)) == '0)
       else $error("stats_pack: two 8x8 blocks close in one cycle");
       assert ((level_valid & (level_valid - 1'b1)) == '0)

@@ -509,8 +509,17 @@ module tree_output
   assign tree_last  = out_last;
   assign emit_idle  = phase == IDLE && !out_valid && queue_count == '0 && !flush && pack_count == '0;
 
+  // checks start once a reset has acted, since the state before it is whatever power-up left
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && stack_load != '0) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen && stack_load != '0) begin
       assert (depth < 4'(STACK_DEPTH))
       else $error("tree_output: stack overflow");
     end

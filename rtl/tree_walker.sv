@@ -435,13 +435,21 @@ module tree_walker
     end
   end
 
-  // checks
+  // checks start once a reset has acted, since the state before it is whatever power-up left
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && go) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen && go) begin
       assert (emit_state.log_width != 3'd3 || emit_state.log_height != 3'd3)
       else $error("tree_walker: 8x8 state in the walk order");
     end
-    if (!rst && fifo_write) begin
+    if (!rst && reset_seen && fifo_write) begin
       assert (fifo_count != 2'(FIFO_DEPTH) || fifo_read)
       else $error("tree_walker: state queue overflow");
     end
