@@ -5,6 +5,9 @@ SHELL := bash
 DESIGN      ?= arno_sda
 DESIGN_JSON ?= design.json
 NUM_CORES   ?= 8
+# Every flow stage runs at this thread count whatever NUM_CORES is, and each stamp holds it: the placer, the
+# clock-tree builder, the repairs and the router give a different result at another count.
+FLOW_THREADS := 12
 FLOW_HOME   ?= /opt/orfs/flow
 OPENROAD    ?= openroad
 
@@ -20,10 +23,10 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # the platform overwrites DONT_USE_CELLS, so the whole list goes on the command line
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-export FLOW_HOME NUM_CORES ARNO_WIDTH DONT_USE_CELLS
+export FLOW_HOME NUM_CORES FLOW_THREADS ARNO_WIDTH DONT_USE_CELLS
 export BUILD_DIR := $(BUILD)
 
-OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
 
 # stamp files hold a hash of a stage's inputs and settings, and are rewritten only when that hash changes
 define stamp
@@ -45,14 +48,14 @@ ORFS_WORK := $(CURDIR)/build/flow/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-	PROJECT_DIR=$(CURDIR) RTL_FILES='$(RTL_FILES)' NUM_CORES=$(NUM_CORES) \
+	PROJECT_DIR=$(CURDIR) RTL_FILES='$(RTL_FILES)' NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 synth: $(BUILD)/1_synth.v
 
 $(STAMP)/synth: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files listed in $(DESIGN_JSON)" >&2; exit 1; }
-	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS))
+	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/1_synth.v: $(STAMP)/synth
 	$(ORFS) clean_synth
@@ -65,7 +68,7 @@ $(BUILD)/1_synth.v: $(STAMP)/synth
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(STAMP)/floorplan: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v constraints/func.sdc $(FLOW_TCL) flow/floorplan.tcl flow/taps.tcl flow/grid.tcl flow/pdn.tcl $(SCAN_TCL),$(ARNO_WIDTH) $(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/1_synth.v constraints/func.sdc $(FLOW_TCL) flow/floorplan.tcl flow/taps.tcl flow/grid.tcl flow/pdn.tcl $(SCAN_TCL),$(ARNO_WIDTH) $(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/2_floorplan.odb: $(STAMP)/floorplan
 	mkdir -p $(LOGS) $(BUILD)/reports
@@ -78,7 +81,7 @@ $(BUILD)/2_floorplan.odb: $(STAMP)/floorplan
 place: $(BUILD)/3_place.odb
 
 $(STAMP)/place: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb constraints/func.sdc $(FLOW_TCL) flow/place.tcl flow/vt_share.tcl flow/check_place.tcl $(SCAN_TCL),$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/2_floorplan.odb constraints/func.sdc $(FLOW_TCL) flow/place.tcl flow/vt_share.tcl flow/check_place.tcl $(SCAN_TCL),$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/3_place.odb: $(STAMP)/place
 	mkdir -p $(LOGS) $(BUILD)/reports
@@ -92,7 +95,7 @@ cts: $(BUILD)/4_cts.odb
 STAGE_TCL := $(FLOW_TCL) flow/reports.tcl flow/vt_share.tcl
 
 $(STAMP)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb constraints/func.sdc $(STAGE_TCL) flow/clone_gates.tcl flow/cts.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/3_place.odb constraints/func.sdc $(STAGE_TCL) flow/clone_gates.tcl flow/cts.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/4_cts.odb: $(STAMP)/cts
 	mkdir -p $(LOGS) $(BUILD)/reports
@@ -102,7 +105,7 @@ $(BUILD)/4_cts.odb: $(STAMP)/cts
 grt: $(BUILD)/5_1_grt.odb
 
 $(STAMP)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/global_route.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/global_route.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_1_grt.odb: $(STAMP)/grt
 	STAGE=global_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
@@ -111,7 +114,7 @@ $(BUILD)/5_1_grt.odb: $(STAMP)/grt
 route: $(BUILD)/5_2_route.odb
 
 $(STAMP)/route: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(BUILD)/5_1_grt.odb constraints/func.sdc $(STAGE_TCL) flow/detail_route.tcl,)
+	$(call stamp,$(BUILD)/5_1_grt.odb constraints/func.sdc $(STAGE_TCL) flow/detail_route.tcl,threads=$(FLOW_THREADS))
 
 $(BUILD)/5_2_route.odb: $(STAMP)/route
 	STAGE=detail_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_2_route.log
@@ -123,32 +126,32 @@ $(BUILD)/5_2_route.odb: $(STAMP)/route
 eco: $(BUILD)/5_7_eco_hold.odb
 
 $(STAMP)/eco: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_3_eco.odb: $(STAMP)/eco
 	STAGE=eco ECO_IN=5_2_route ECO_OUT=5_3_eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 $(STAMP)/eco_repair: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_3_eco.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/extraction.tcl flow/eco_repair.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/5_3_eco.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/extraction.tcl flow/eco_repair.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_4_eco_repair.odb: $(STAMP)/eco_repair
 	STAGE=eco_repair $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_4_eco_repair.log
 
 $(STAMP)/eco_route: $(BUILD)/5_4_eco_repair.odb FORCE
-	$(call stamp,$(BUILD)/5_4_eco_repair.odb flow/kit.tcl flow/supplies.tcl flow/eco_route.tcl,)
+	$(call stamp,$(BUILD)/5_4_eco_repair.odb flow/kit.tcl flow/supplies.tcl flow/eco_route.tcl,threads=$(FLOW_THREADS))
 
 $(BUILD)/5_5_eco_route.odb: $(STAMP)/eco_route
 	STAGE=eco_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_5_eco_route.log
 
 $(STAMP)/eco_swap: $(BUILD)/5_5_eco_route.odb FORCE
-	$(call stamp,$(BUILD)/5_5_eco_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/5_5_eco_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_6_eco.odb: $(STAMP)/eco_swap
 	STAGE=eco ECO_IN=5_5_eco_route ECO_OUT=5_6_eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_6_eco.log
 
 # hold by threshold-voltage swaps on the same extraction, wires unchanged
 $(STAMP)/eco_hold: $(BUILD)/5_6_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_6_eco.odb $(BUILD)/5_5_eco_route.spef constraints/func.sdc $(STAGE_TCL) flow/eco_hold.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$(BUILD)/5_6_eco.odb $(BUILD)/5_5_eco_route.spef constraints/func.sdc $(STAGE_TCL) flow/eco_hold.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_7_eco_hold.odb: $(STAMP)/eco_hold
 	STAGE=eco_hold $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_7_eco_hold.log
@@ -157,7 +160,7 @@ $(BUILD)/5_7_eco_hold.odb: $(STAMP)/eco_hold
 final: $(BUILD)/6_final.odb
 
 $(STAMP)/final: $(BUILD)/5_7_eco_hold.odb FORCE
-	$(call stamp,$(BUILD)/5_7_eco_hold.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/finish.tcl,)
+	$(call stamp,$(BUILD)/5_7_eco_hold.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/finish.tcl,threads=$(FLOW_THREADS))
 
 $(BUILD)/6_final.odb: $(STAMP)/final
 	STAGE=finish $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/6_final.log

@@ -54,18 +54,28 @@ detailed_placement
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
-# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the registers. Their clock
-# pins leave the net here and come back below, on the register tree near each SRAM.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The tree builder puts SRAMs on a macro tree of their own, clocked well ahead of the registers. Each SRAM is
+# clocked through a clock gate of its own, whose clock pin leaves the net here and comes back below, on the
+# register tree near the SRAM.
 set srams_clocked {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    if {$net eq "NULL"} { error "[$inst getName] has no clock net" }
-    lappend srams_clocked [list $inst [$net getName]]
-    $pin disconnect
+    set gate [net_driver [[$inst findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName] is not clocked through a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend srams_clocked [list $inst $gate [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
 }
-puts "clock tree: [llength $srams_clocked] SRAM clock pins held off the tree"
+puts "clock tree: [llength $srams_clocked] SRAM clock gates held off the tree"
 
 repair_clock_inverters
 
@@ -78,16 +88,9 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 20 \
     -repair_clock_nets
 
-# Each SRAM clock pin gets two buffers of its own, fed from the net that feeds the nearest leaf buffer of the
-# ungated register tree. The first stands beside that leaf buffer and the second beside the SRAM's pins, so
-# neither sees a long input wire, and the SRAM is clocked about one buffer later than those registers.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
+# Each SRAM gate is fed by a buffer of its own from the net that feeds the nearest leaf buffer of the ungated
+# register tree. The buffer stands beside that leaf buffer; the gate and a second buffer stand beside the SRAM's
+# pins, since the gate cannot drive the macro's clock pin within the clock slew limit.
 proc ungated_root {net} {
     while {![llength [$net getBTerms]]} {
         set inst [net_driver $net]
@@ -128,7 +131,7 @@ proc add_clock_buffer {master name input x y} {
     return $net
 }
 foreach entry $srams_clocked {
-    lassign $entry inst root_name
+    lassign $entry inst gate root_name
     lassign [centre [[$inst findITerm clk] getBBox]] px py
     set best ""
     set best_distance 1e18
@@ -146,12 +149,22 @@ foreach entry $srams_clocked {
     set suffix [string map {\\ {} [ _ ] _ . _} [$inst getName]]
     lassign [$best getLocation] lx ly
     set trunk [add_clock_buffer $driver_master sram_clkdrv_$suffix [[$best findITerm A] getNet] $lx $ly]
+    [$gate findITerm CLK] connect $trunk
+
     # beside the pin, outside the macro: the pins are on the macro's west edge
-    set leaf [add_clock_buffer $buffer_master sram_clkbuf_$suffix $trunk [expr {[[$inst getBBox] xMin] - 2000}] $py]
+    set west [[$inst getBBox] xMin]
+    $gate setLocation [expr {$west - 4000}] [expr {$py - $py % 270}]
+    $gate setPlacementStatus PLACED
+    set gated [[$inst findITerm clk] getNet]
+    $gated setSigType CLOCK
+    [$inst findITerm clk] disconnect
+    set leaf [add_clock_buffer $buffer_master sram_clkbuf_$suffix $gated [expr {$west - 2000}] $py]
     [$inst findITerm clk] connect $leaf
+
     # timing repair would otherwise take the first buffer out again
     set_dont_touch [get_cells [list sram_clkdrv_$suffix sram_clkbuf_$suffix]]
-    puts [format "clock tree: %s from %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    puts [format "clock tree: %s through %s from %s, %.1f um away" [$inst getName] [$gate getName] \
+        [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # the port budgets count from the built tree from here on

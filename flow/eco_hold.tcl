@@ -1,7 +1,7 @@
-# hold repair by threshold-voltage swaps on the routed database after the repairs' route, for the few endpoints
-# that the route left just under 0 ps (two at FF on route-5e, both scan shift paths with no cell between the
-# registers). The flavors share their footprint and pins, so the routing stands and the extraction of
-# 5_5_eco_route still holds.
+# hold repair by threshold-voltage swaps on the routed database after the repairs' route, for the endpoints that
+# the route left under 6 ps. Hold inside the block can read 4 to 6 ps worse in flat timing at the top, and
+# route-5g ended at +1.41 ps at FF with a margin of 0.5 ps here. The flavors share their footprint and pins, so
+# the routing stands and the extraction of 5_5_eco_route still holds.
 source flow/kit.tcl
 source flow/vt_share.tcl
 source flow/reports.tcl
@@ -16,7 +16,7 @@ foreach corner $corners {
 read_constraints
 report_stage 5_7_before.rpt
 
-set margin 0.5
+set margin 6.0
 
 proc clock_cells {} {
     set cells [dict create]

@@ -8,7 +8,7 @@ proc read_extracted {odb spef} {
         {define_process_corner -ext_model_index 0 X} \
         [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules] \
         [list write_spef $spef]] \n]
-    exec openroad -no_init -exit -threads $::env(NUM_CORES) \
+    exec openroad -no_init -exit -threads $::env(FLOW_THREADS) \
         << "if {\[catch {\n$script\n} message\]} { puts stderr \$message; exit 1 }" >@ stdout 2>@ stderr
     if {![file exists $spef]} { error "extraction of $odb wrote no $spef" }
     foreach corner $::corners {

@@ -4,7 +4,8 @@ VIEWS_GDS ?= $(BUILD)/6_final.gds
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_STAMP := $(VIEWS_DIR)/stamps
-VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) BUILD_DIR=$(VIEWS_DIR) nice $(OPENROAD_RUN)
+# the views are not a flow stage: their sessions run side by side at NUM_CORES threads each
+VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) BUILD_DIR=$(VIEWS_DIR) nice $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/,arno_sda.lef arno_sda.v arno_sda_lvs.v $(VIEWS_CORNERS:%=spef/%.spef))
 VIEWS_SDCS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_MODES:%=$(VIEWS_DIR)/sdc/%_$(corner).sdc))
