@@ -9,6 +9,8 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 SRAM_MODELS = [ROOT / "tb" / "models" / f"{name}.sv" for name in ("fakeram_256x128", "fakeram7_256x32")]
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+CLOCK_GATES = ["ICGx1", "ICGx2", "ICGx2p67DC", "ICGx3", "ICGx4DC", "ICGx4", "ICGx5", "ICGx5p33DC", "ICGx6p67DC",
+               "ICGx8DC"]
 
 
 def fail(message):
@@ -74,3 +76,32 @@ def threshold_flavors(text):
     if not flavors:
         fail("no ASAP7 cells in the netlist")
     return sorted(flavors)
+
+
+def liberty_cell_models(text, work):
+    """Cells from the Liberty functions; clock gates (state tables) and physical cells get models of their own."""
+    flavors = threshold_flavors(text)
+    libraries = []
+    for flavor in flavors:
+        for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+            found = sorted((PLATFORM / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{VT_NAMES[flavor]}_TT_nldm_*.lib*"))
+            if len(found) != 1:
+                fail(f"expected one {group} {VT_NAMES[flavor]} TT library, found {len(found)}")
+            libraries.append(found[0])
+    models = work / "cells.v"
+    script = "".join(f"read_liberty -ignore_miss_func {library}\n" for library in libraries)
+    script += f"write_verilog -noattr {models}\n"
+    (work / "cells.ys").write_text(script)
+    run(["yosys", "-q", "-s", str(work / "cells.ys")], work / "yosys.log", 600)
+    own = []
+    for flavor in flavors:
+        for gate in CLOCK_GATES:
+            own.append(f"module {gate}_ASAP7_75t_{flavor} (output GCLK, input ENA, input SE, input CLK);\n"
+                         "  reg enabled;\n"
+                         "  always_latch if (!CLK) enabled = ENA | SE;\n"
+                         "  assign GCLK = CLK & enabled;\n"
+                         "endmodule\n")
+    for cell in sorted(set(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*)\s", text, re.M))):
+        own.append(f"module {cell};\nendmodule\n")
+    (work / "own_cells.v").write_text("".join(own))
+    return [models, work / "own_cells.v"]
