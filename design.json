@@ -69,7 +69,7 @@
       "+test=cfg_reset +seed=5",
       "+test=reset_phase +seed=7",
       "+test=both_resets +seed=9 +verilator+rand+reset+2",
-      "+test=early_term +seed=11",
+      "+test=early_term +seed=7",
       "+test=saturation +seed=10"
     ]
   },

@@ -126,9 +126,54 @@ The plan to clock each SRAM through a gate of its own, opened by its ``ce_in``, 
      - The plan's fallback for the statistics memories took ``leaf_read`` as known a cycle ahead. It depends on ``leaf_count``, which the evaluator advances in the same cycle.
      - low
      - The fallback is dropped. The statistics memories' enables come from few levels of logic and use the direct enable.
-     - clock-tree stage timing of the gate enables
+     - clock-tree stage timing of the gate enables: -3.5 and -8.8 ps at SS before repair on the first trial
    * - R21
      - The plan's saving kept two buffers per macro while its clock-tree section replaced one of them by the gate.
      - low
      - Both buffers stay and the gate is added between them. Its cost is counted in the power record.
+     - ``runs/power.rst``
+   * - R27
+     - Found on the first trial after the review: with the gate at the macro, the cost banks' enable through the arbitration read -72 to -105 ps at SS after the clock tree, before repair, 50 to 65 ps worse than the same enable at ``ce_in``, since the gate's latch is reached ahead of the macro and needs 68.5 ps of setup.
+     - high
+     - The banks' gates open on ``bank_clock_on``, every access that the arbitration may grant, from registers and the bank map. It opens at exactly the enabled edges on the workload (23.2%).
+     - ``tb/run_activity_probe``; ``tests/cases/bench_bank_clock_no_reads.sed`` in ``tb/run_bench_cases``; gate enable slack on the next trial's clock-tree database
+
+Statistics copy of the unit registers
+-------------------------------------
+
+The plan to feed each statistics lane from a copy of its unit registers that loads only with the last candidate of an original was checked in the same way, against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The plan counted 320 plain flip-flops, about 100 um2. Every register is scanned, so with SDFHx1 the copy costs at least 117 um2, 0.77% of the cell area, and the L is filled to at least 54.28% against the 54% that sized the outline at RTL freeze.
+     - medium
+     - The cost is stated with scan flops. The outline stays, since the placed utilization band is 48% to 60% and the change is recorded after the freeze.
+     - ``scripts/check_floorplan`` on the placed database
+   * - R23
+     - The quadrant number stayed in the every-unit group. With two lanes, lane 0's quadrant alternates between 0 and 2 on every load and switches the row-3 mask of the vertical steps on about 77% of the cycles.
+     - low
+     - The copy holds the quadrant number too, and the statistics lane reads it from there.
+     - ``sample_input``'s check that the copy equals the unit registers when taken
+   * - R24
+     - The plan's assertion compared the copy with the unit registers only when the lane takes them, so a gate that opens on every unit would pass it and every bench run while saving nothing.
+     - low
+     - A second assertion holds that the copy changes only at an edge where it loads or ``scan_en`` is high.
+     - ``tests/cases/bench_stats_copy_every_unit.sed`` in ``tb/run_bench_cases``
+   * - R25
+     - Only the squarers, the steps and the sample sum sit in front of the lane's first registers. The rest of the carry-save trees already run at the load rate, so the saving is a share of the lane's 5.2 mW, not all of it.
+     - low
+     - The saving is measured, not assumed.
+     - ``runs/power.rst``
+   * - R26
+     - If the placer puts the copy beside the statistics lane, the 240 wires from the unit feeder into its inputs still toggle on every unit load, which a placement-free estimate does not see.
+     - low
+     - The saving is measured on the placed database with placement parasitics.
      - ``runs/power.rst``

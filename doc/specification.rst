@@ -57,6 +57,8 @@ For the original 8x8 samples s(r, c):
 
 Each statistics lane handles one 4x4 quadrant a cycle and also takes the differences across the quadrant's edges toward the 8x8's other quadrants (the right edge for a left quadrant, the lower edge for an upper quadrant), so the sums of the four quadrants give GH and GV of the whole 8x8.
 
+A statistics lane takes a unit only with the last candidate of its original, while the unit registers load with every candidate for the SATD lane. The feeder therefore keeps a second copy of each lane's original quadrant, its right and lower neighbours and its quadrant number, behind a clock gate that opens only when a lane loads the last candidate's unit, and the statistics lane reads that copy. The copy equals the unit registers in every cycle in which the statistics lane takes them, and its squarers and steps no longer follow the originals of the other candidates. ``sample_input`` asserts both.
+
 Statistics word
 ^^^^^^^^^^^^^^^
 
@@ -216,9 +218,9 @@ Memories
 
 Both macros are single-port, read one cycle after the address with the old contents during a write, and have only a typical timing view, which takes a 10% derate. Their behavioural models in ``rtl/`` replace the kit's, whose write ORs new data into the old word.
 
-Both macros draw 1.345 pJ at each edge of their clock pin whether ``ce_in`` is high or not, so each macro is clocked through a clock gate of its own, opened by its ``ce_in``. The gate is an ICG in the wrapper (``cost_bank``, and each slot of ``stats_memory``) whose test enable is ``scan_en``. A macro does nothing at an edge with ``ce_in`` low and keeps ``rd_out``, so it sees the same effective edges as an ungated macro and its read data is the same in every cycle, also while the tree stream is held and the emission waits in its capture step. No gate opens from the second edge of a reset on. Shift opens every gate. Capture opens a gate exactly when the scanned state enables its macro, as the functional logic would. Each wrapper asserts, from the first reset on, that its macro gets exactly the clock edges of the cycles in which the gate is enabled or ``scan_en`` is high, and that no gate opens from the second edge of a reset.
+Both macros draw 1.345 pJ at each edge of their clock pin whether ``ce_in`` is high or not, so each macro is clocked through a clock gate of its own. The gate is an ICG in the wrapper (``cost_bank``, and each slot of ``stats_memory``) whose test enable is ``scan_en``. A statistics memory's gate opens with its ``ce_in``. A cost bank's gate opens on ``bank_clock_on``, every access that the evaluator's arbitration may grant the bank in that cycle: a routed read, an emission read, or a fresh record, the write buffer's oldest entry or a pending leaf record for that bank. It is taken from registers and the bank map, before the arbitration, since the granted ``ce_in`` comes too late for the gate's setup. On the workload it opens at exactly the edges at which the bank is enabled. A macro does nothing at an edge with ``ce_in`` low and keeps ``rd_out``, so it sees the same effective edges as an ungated macro and its read data is the same in every cycle, also while the tree stream is held and the emission waits in its capture step. No gate opens from the second edge of a reset on. Shift opens every gate. Capture opens a gate when the scanned state would open it in functional operation. Each wrapper asserts, from the first reset on, that its macro gets exactly the clock edges of the cycles in which the gate is enabled or ``scan_en`` is high, that the macro is never accessed with its gate shut, and that no gate opens from the second edge of a reset.
 
-The gate stands beside the macro's clock pin, with a buffer between them, since no ICG of the kit drives the 25 fF pin within the clock slew limit (ICGx1 gives about 385 ps at SS). The clock-tree stage feeds each gate by a buffer of its own from the parent net of the nearest leaf of the ungated register tree, and moves that buffer up the tree until the macro pin is clocked at least 40 ps ahead of the registers' mean at SS, which the read paths need. The gate's enable is the macro's ``ce_in`` path, now ending at the gate's latch, whose clock pin is reached a gate and a buffer earlier than the macro's. That path loses the gate and buffer delays and the gate's setup, less the 55 ps of the macro's setup with its derate.
+The gate stands beside the macro's clock pin, with a buffer between them, since no ICG of the kit drives the 25 fF pin within the clock slew limit (ICGx1 gives about 385 ps at SS). The clock-tree stage feeds each gate by a buffer of its own from the parent net of the nearest leaf of the ungated register tree, and moves that buffer up the tree until the macro pin is clocked at least 40 ps ahead of the registers' mean at SS, which the read paths need. The gate's latch is reached a gate and a buffer earlier than the macro's pin, and ICGx1 needs 68.5 ps of setup at SS against the macro's 55 ps with its derate, so an enable ending at the gate has about 65 ps less than the same enable at ``ce_in``. After the clock tree of the first trial the cost banks' ``ce_in`` paths through the arbitration read -21 to -62 ps at SS before repair, and the same enable at the gates -72 to -105 ps, which is why the banks' gates take ``bank_clock_on``.
 
 Clocks, resets and modes
 ------------------------
@@ -421,9 +423,13 @@ Fault cases of the bench and of the RTL checks
    * - ``scan_en`` raised for four cycles in functional traffic (``tests/cases/bench_scan_en_in_traffic.args``)
      - the first error is ``sample_input``'s check that a lane pairs a candidate with its own original
    * - ``test=workload`` with a cost bank's clock gate held open (``tests/cases/bench_sram_gate_open.sed``)
-     - the first error is the bank's check that its macro gets exactly the clock edges of its enabled cycles
+     - the first error is the bank's check that its macro gets exactly the clock edges of its clock enable
+   * - ``test=workload`` with the banks' clock enables leaving out the routed reads (``tests/cases/bench_bank_clock_no_reads.sed``)
+     - the first error is the bank's check that it is never accessed with its gate shut
    * - ``test=workload`` with a statistics memory's clock gate opened by writes alone (``tests/cases/bench_stats_gate_write_only.sed``)
      - the first error is the same check in ``stats_memory``
+   * - ``test=workload`` with the statistics lanes' copy of the unit registers loaded on every unit (``tests/cases/bench_stats_copy_every_unit.sed``)
+     - the first error is ``sample_input``'s check that the copy changes only when it is loaded
 
 ``tb/run_backend_bench`` fails on ``tests/cases/bench_parent_lags_bad.txt`` (one parent's lag changed) and on ``tests/cases/bench_backend_ctu_bad.txt`` (one code of a tree changed).
 
@@ -431,6 +437,8 @@ Mutants that no port sequence shows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Five mutants that the ``signoff`` mutants check draws survive every bench run. Each is argued below to leave every port unchanged under every sequence that the interface document allows, so no bench test is added for them.
+
+The early termination run takes seed 7. After the statistics copy entered the RTL, the draw held a stuck bit of lane 0's lower-neighbour register, which changes the vertical gradients of upper quadrants and so the flatness of some 8x8s. It survived every run with seed 11. Seed 3 catches it but let a stuck size comparison of ``stats_pack`` survive, which seed 11 had caught. Seed 7 catches both.
 
 .. list-table::
    :header-rows: 1
@@ -442,15 +450,15 @@ Five mutants that the ``signoff`` mutants check draws survive every bench run. E
    * - ``register_port``
      - ``request`` falls in the cycle after it rose instead of holding until the acknowledge is seen, so the ``clk`` side performs one request more than once
      - The requester holds the fields of an open request, so every repeat performs the same access. A new ``request`` pulse needs ``acknowledge_level`` at 0, and the access of the last pulse reaches the register file within three ``clk`` edges (2.8 ns) of its rise, before the ``cfg_clk`` edge (4 ns) at which ``cfg_ack`` rises. Every repeat therefore lies between the rise of ``cfg_req`` and the rise of ``cfg_ack``. A repeated write stores the same value, a read returns the register at its last access, and a repeated clearing write of ``STATUS`` differs only for a stream error found during the request, whose outcome the interface document leaves free.
-   * - ``sample_input``
-     - ``unit_valid`` loses its reset and takes the lane enables during a reset
-     - The first reset edge clears ``orig_count`` and ``pred_count``, so the lane enables are 0 from the second reset cycle on and ``unit_valid`` matches the unmutated design from then on. In the first reset cycle the SATD and statistics lanes hold their own valid stages in reset and drop the stale bits. A port reset of the minimum length of 8 ``clk`` cycles keeps ``rst`` asserted for at least six cycles, so only a shorter reset, which the interface does not allow, could show the change.
    * - ``stats_pack``
      - the condition that sets ``map_done`` is inverted, so a slot is marked full when its last word is written
      - The flat bits of the squares that end at the CTU's last 8x8 are written five cycles after its last word in every bench run, so the slot is marked full at most five cycles early. The walker reads the flat map only when a state leaves it, and the first state leaves at least 14 cycles after the slot is marked full (walk start, rate set-up and the first leaf records), so every flat bit is written before it is read.
    * - ``tree_walker``
      - the reset value of the step's state count is 16 instead of 0
      - The count differs only between a reset and the next ``walk_start``. In that time the walker loads its head register with an empty pick and marks it valid, but nothing leaves it before phase ``WALK``, the step does not advance while it is at its last value, which the reset sets, and ``walk_start`` reloads the count, the map, the step and the head's valid bit before every walk.
+   * - ``split_evaluator``
+     - one term of a cost bank's clock enable (a pending leaf record for the bank) is stuck at 1, so the bank's clock gate opens in cycles in which the bank is not accessed
+     - The macro does nothing at an edge with ``ce_in`` low and keeps ``rd_out``, and ``ce_in`` is still the granted enable, so every bank read and write, and every value read, is unchanged. Only the macro's clock pin sees more edges. The mutants check did not replace it by its proof.
    * - ``tree_output``
      - the search for the first split child of a node also looks at child positions beyond the node's child count
      - For a binary split, positions 2 and 3 repeat children 0 and 1, and for a ternary split position 3 repeats child 2, so each extra position reads the bank and address of a real child that the node has just read. Its code is therefore the code of a real child, and since the real children come first in the search, the first split child and the number of codes sent are unchanged. Nothing else reads the banks during emission. The equivalence proof cuts the banks out, sees the extra data as free and cannot show this.

@@ -123,8 +123,10 @@ module arno_sda
   logic [LANES-1:0]        unit_valid;
   logic [LANES-1:0][159:0] unit_orig;
   logic [LANES-1:0][159:0] unit_pred;
-  logic [LANES-1:0][39:0]  unit_right;
-  logic [LANES-1:0][39:0]  unit_below;
+  logic [LANES-1:0][159:0] stats_orig;
+  logic [LANES-1:0][39:0]  stats_right;
+  logic [LANES-1:0][39:0]  stats_below;
+  logic [LANES-1:0][1:0]   stats_quadrant;
   logic [LANES-1:0][1:0]   unit_quadrant;
   logic [LANES-1:0][2:0]   unit_candidate;
   logic [LANES-1:0][7:0]   unit_original;
@@ -181,9 +183,11 @@ module arno_sda
     .unit_valid       (unit_valid),
     .unit_orig        (unit_orig),
     .unit_pred        (unit_pred),
-    .unit_right       (unit_right),
-    .unit_below       (unit_below),
     .unit_quadrant    (unit_quadrant),
+    .stats_orig       (stats_orig),
+    .stats_right      (stats_right),
+    .stats_below      (stats_below),
+    .stats_quadrant   (stats_quadrant),
     .unit_candidate   (unit_candidate),
     .unit_original    (unit_original),
     .unit_last        (unit_last),
@@ -217,10 +221,10 @@ module arno_sda
       .rst          (rst),
       .scan_en      (scan_en),
       .in_valid     (unit_valid[j] && unit_last[j]),
-      .in_samples   (unit_orig[j]),
-      .in_right     (unit_right[j]),
-      .in_below     (unit_below[j]),
-      .in_quadrant  (unit_quadrant[j]),
+      .in_samples   (stats_orig[j]),
+      .in_right     (stats_right[j]),
+      .in_below     (stats_below[j]),
+      .in_quadrant  (stats_quadrant[j]),
       .in_original  (unit_original[j]),
       .in_slot      (unit_slot[j]),
       .out_valid    (stat_valid[j]),

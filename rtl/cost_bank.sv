@@ -2,6 +2,7 @@ module cost_bank (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        clock_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,8 +12,8 @@ module cost_bank (
 
   logic ram_clk;
 
-  // the macro draws its clock-pin energy at every edge, enabled or not, so it is clocked only when enabled
-  clock_gate u_gate (.clk(clk), .enable(enable), .scan_en(scan_en), .gated_clk(ram_clk));
+  // the macro draws its clock-pin energy at every edge, enabled or not, so it is clocked only when it may be
+  clock_gate u_gate (.clk(clk), .enable(clock_enable), .scan_en(scan_en), .gated_clk(ram_clk));
 
   fakeram7_256x32 u_ram (
     .clk     (ram_clk),
@@ -41,12 +42,14 @@ module cost_bank (
   end
 
   always_ff @(posedge clk) begin
-    gate_opens <= gate_opens ^ (enable || scan_en);
+    gate_opens <= gate_opens ^ (clock_enable || scan_en);
     if (reset_seen) begin
       assert (ram_edges == gate_opens)
-      else $error("cost_bank: macro clock edges differ from its enabled cycles");
-      assert (!(rst && reset_held && enable))
-      else $error("cost_bank: enabled in reset");
+      else $error("cost_bank: macro clock edges differ from its clock enable");
+      assert (!enable || clock_enable)
+      else $error("cost_bank: accessed with its clock gate shut");
+      assert (!(rst && reset_held && clock_enable))
+      else $error("cost_bank: clock enabled in reset");
     end
   end
 

@@ -22,9 +22,11 @@ module sample_input #(
   output logic [LANES-1:0]        unit_valid,
   output logic [LANES-1:0][159:0] unit_orig,
   output logic [LANES-1:0][159:0] unit_pred,
-  output logic [LANES-1:0][39:0]  unit_right,
-  output logic [LANES-1:0][39:0]  unit_below,
   output logic [LANES-1:0][1:0]   unit_quadrant,
+  output logic [LANES-1:0][159:0] stats_orig,
+  output logic [LANES-1:0][39:0]  stats_right,
+  output logic [LANES-1:0][39:0]  stats_below,
+  output logic [LANES-1:0][1:0]   stats_quadrant,
   output logic [LANES-1:0][2:0]   unit_candidate,
   output logic [LANES-1:0][7:0]   unit_original,
   output logic [LANES-1:0]        unit_last,
@@ -101,6 +103,7 @@ module sample_input #(
   logic [1:0]       issue;
   logic [LANES-1:0] lane_on;
   logic [LANES-1:0] lane_clk;
+  logic [LANES-1:0] stats_clk;
 
   logic [159:0] next_orig [LANES];
   logic [159:0] next_pred [LANES];
@@ -359,8 +362,6 @@ module sample_input #(
   for (genvar j = 0; j < LANES; j++) begin : lane
     logic [159:0] orig_store;
     logic [159:0] pred_store;
-    logic [39:0]  right_store;
-    logic [39:0]  below_store;
     logic [1:0]   quadrant_store;
     logic [2:0]   candidate_store;
     logic [7:0]   original_store;
@@ -372,8 +373,6 @@ module sample_input #(
     always_ff @(posedge lane_clk[j]) begin
       orig_store      <= next_orig[j];
       pred_store      <= next_pred[j];
-      right_store     <= next_right[j];
-      below_store     <= next_below[j];
       quadrant_store  <= next_quadrant[j];
       candidate_store <= next_candidate[j];
       original_store  <= next_original[j];
@@ -381,15 +380,45 @@ module sample_input #(
       slot_store      <= next_slot_tag[j];
     end
 
+    // The statistics lane takes a unit only for the last candidate of its original, so it reads a copy that
+    // loads then alone. Its squarers and steps would otherwise follow the unit registers on every candidate.
+    logic [159:0] stats_orig_store;
+    logic [39:0]  right_store;
+    logic [39:0]  below_store;
+    logic [1:0]   stats_quadrant_store;
+
+    clock_gate u_gate_stats (.clk(clk), .enable(lane_on[j] && next_last[j]), .scan_en(scan_en),
+                             .gated_clk(stats_clk[j]));
+
+    always_ff @(posedge stats_clk[j]) begin
+      stats_orig_store     <= next_orig[j];
+      right_store          <= next_right[j];
+      below_store          <= next_below[j];
+      stats_quadrant_store <= next_quadrant[j];
+    end
+
     assign unit_orig[j]      = orig_store;
     assign unit_pred[j]      = pred_store;
-    assign unit_right[j]     = right_store;
-    assign unit_below[j]     = below_store;
     assign unit_quadrant[j]  = quadrant_store;
     assign unit_candidate[j] = candidate_store;
     assign unit_original[j]  = original_store;
     assign unit_last[j]      = last_store;
     assign unit_slot[j]      = slot_store;
+    assign stats_orig[j]     = stats_orig_store;
+    assign stats_right[j]    = right_store;
+    assign stats_below[j]    = below_store;
+    assign stats_quadrant[j] = stats_quadrant_store;
+  end
+
+  // what each statistics copy held at the last edge, and whether it was to load there
+  logic [LANES-1:0][241:0] stats_held;
+  logic [LANES-1:0]        stats_loaded;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      stats_held[j]   <= {stats_orig[j], stats_right[j], stats_below[j], stats_quadrant[j]};
+      stats_loaded[j] <= (lane_on[j] && next_last[j]) || scan_en;
+    end
   end
 
   // checks start once a reset has acted, since the state before it is whatever power-up left
@@ -415,6 +444,11 @@ module sample_input #(
         assert (!lane_on[j] || next_pred_original[j] == next_original[j])
         else $error("sample_input: lane %0d pairs candidate of original %0d with original %0d",
                     j, next_pred_original[j], next_original[j]);
+        assert (!(unit_valid[j] && unit_last[j])
+                || (stats_orig[j] == unit_orig[j] && stats_quadrant[j] == unit_quadrant[j]))
+        else $error("sample_input: lane %0d statistics copy differs from the unit it is taken with", j);
+        assert (stats_loaded[j] || {stats_orig[j], stats_right[j], stats_below[j], stats_quadrant[j]} == stats_held[j])
+        else $error("sample_input: lane %0d statistics copy changed without a load", j);
       end
     end
   end

@@ -878,16 +878,32 @@ module split_evaluator
     end
   end
 
+  // Clock enables of the banks: every access that the arbitration above may grant a bank, from registers and
+  // the bank map alone. The granted enable comes through the arbitration and misses the clock gate's setup,
+  // whose clock pin is reached ahead of the bank's.
+  logic [7:0] bank_clock_on;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_clock_on[b] = bank_read[b] || emit_rd_en[b]
+                         || (fresh_valid && fresh_location.bank == 3'(b))
+                         || (buffer_valid[buffer_head] && head_location.bank == 3'(b))
+                         || (leaf_entry_valid[0] && leaf_head_pending[0] && leaf_location[0].bank == 3'(b))
+                         || (leaf_entry_valid[0] && leaf_head_pending[1] && leaf_location[1].bank == 3'(b));
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : bank
     cost_bank u_cost_bank (
-      .clk        (clk),
-      .rst        (rst),
-      .scan_en    (scan_en),
-      .enable     (bank_enable[b]),
-      .write      (bank_write[b]),
-      .address    (bank_address[b]),
-      .write_data (bank_write_data[b]),
-      .read_data  (bank_out[b])
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .clock_enable (bank_clock_on[b]),
+      .enable       (bank_enable[b]),
+      .write        (bank_write[b]),
+      .address      (bank_address[b]),
+      .write_data   (bank_write_data[b]),
+      .read_data    (bank_out[b])
     );
   end
 

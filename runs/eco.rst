@@ -70,3 +70,36 @@ On route-4's routed database (own OpenRCX extraction at SS and FF):
      - 21,328
 
 The first two rows swapped clock buffers too, since a path's pins include its clock path, and the clock tree's skew moved with them. With the clock network left alone, setup gained 47 ps and hold at SS 3 ps; the miss at FF is on a path whose cells have no setup slack to give.
+
+Route of the repairs: full or incremental
+-----------------------------------------
+
+The repairs' route (``flow/eco_route.tcl``) removes every signal wire and routes all nets again along their guides, because the route that kept the untouched wires stopped twice on DRT-1231 on route-5 and once on route-5f (``runs/closure.rst``). On route-5g it took 1 h 20 min at 12 threads, about as long as the first detailed route (``runs/closure.rst``).
+
+Whether the router can route only what the repairs changed was tried on the platform's small design ``gcd`` (ASAP7, 435 instances, routed by the flow of ``$FLOW_HOME``, 2 threads). Five buffers were inserted on the routed database, their nets' wires removed, the global route updated incrementally and ``detailed_route`` called again, once in a new session on the saved database and once in the session that had just routed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pin access
+     - track assignment
+     - iteration 0
+     - time
+   * - first route from global route
+     - every pin, 98 unique instances
+     - 1,483 vertical and 933 horizontal wires
+     - 63 violations
+     - 42 s
+   * - new session on the routed database, wires of 5 nets removed
+     - every pin, 98 unique instances
+     - 1,483 and 933 wires
+     - 9 violations
+     - 35 s
+   * - same session, after the first route
+     - every pin, 98 unique instances
+     - 1,482 and 932 wires
+     - 28 violations
+     - 29 s
+
+In both repeated routes the router ran pin access on every instance and track assignment on every guide again, and its first iteration worked over the whole die, as the full route does. This version of OpenROAD has no route of changed nets alone, so the full route of the repairs stays. The cause of the DRT-1231 stops, which hit pins of nets that the repairs had not touched, was not found; the full route has never stopped on it.

@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen as it stands since commit ``abdc408`` (the fixed-order walker); no file under ``rtl/`` has changed after it. A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit ``abdc408`` (the fixed-order walker). A later change to the RTL needs a reason from a report, a review finding or a failing test, named in its commit and in the table below.
 
 The outline follows from the synthesized netlist after scan insertion, read from ``build/arno_sda/2_1_floorplan.odb`` once every flop but the four reset synchronizer flops had been swapped to SDFH. Cell area is the sum of the standard cells' LEF areas, taps excluded.
 
@@ -61,7 +61,21 @@ Changes after the freeze
    * - 984ab51
      - the assertions of ``sample_input`` are checked only once a reset has acted, through a register ``reset_seen`` that starts at 0, is set by ``rst`` and is read by the assertions alone
      - a hand build of the bench started from random register values (``+verilator+rand+reset+2``) failed in ``sample_input``'s assertions at time 0, before the reset had acted; ``tb/run_bench_cases`` gives 14 such failures in 12 random-start runs with the hold-off removed and none with it
+   * - 7e74aeb
+     - each SRAM is clocked through a clock gate of its own in its wrapper (``cost_bank``, each slot of ``stats_memory``), opened by the macro's ``ce_in``, with ``scan_en`` as test enable; both wrappers take ``rst`` and ``scan_en``
+     - ``runs/power.rst``, section "SRAM clock pins": the macros' clock pins draw 28.5 mW of Release 1.1's 81.7 mW on the workload, every cycle, while a cost bank is enabled at 23.2% of the edges and a statistics memory at 5.5%
+   * - 7e74aeb
+     - the assertions of ``stats_pack``, ``split_evaluator``, ``satd_lane``, ``candidate_select``, ``tree_walker``, ``tree_output`` and ``stats_memory`` wait for a reset as those of ``sample_input`` do
+     - the bench run ``test=both_resets +seed=9 +verilator+rand+reset+2`` built by hand failed at time 0 on ``stats_pack``'s check that two aligned squares complete in one cycle, before the reset had acted; with the hold-off, 12 random-start runs fire no assertion and 44 without it (``tb/run_bench_cases``)
+   * - (this change)
+     - each cost bank's clock gate opens on ``bank_clock_on``, every access that the arbitration may grant the bank, taken from registers and the bank map ahead of the arbitration; ``ce_in`` stays the granted enable
+     - on the first trial's clock-tree database the gates' enables through the arbitration read -72 to -105 ps at SS before repair, the banks' ``ce_in`` -21 to -62 ps (design review R27)
+   * - (this change)
+     - each statistics lane reads a copy of its unit registers (original quadrant, right and lower neighbours, quadrant number) that a clock gate of its own loads only with the last candidate of an original; the right and lower neighbour registers move into that group
+     - ``runs/power.rst``, section "Statistics lanes": the two lanes' combinational logic draws 5.2 mW of the placement-free estimate while their first registers load on 11.0% of the edges and their inputs change on 87.8%
 
 The first change adds two reset terms and takes two registers off the output clock gate. It leaves the outline and the bumps as they were.
 
 The second change touches the assertion block of ``sample_input`` only. Synthesis reads the RTL with assertions ignored, so ``reset_seen`` has no load and is removed: a Yosys read of the module with the flow's ``read_slang`` options, followed by ``proc`` and ``opt_clean``, gives the same cells before and after it. The synthesis stamp still changes with the file.
+
+The clock gates add ten ICG cells and take the macros' clock pins off the tree; the wrappers' checks add registers that only assertions read, which synthesis removes (137 ICGs and 109,744 cells after synthesis against 127 and 109,769 before, ``build/arno_sda/reports/1_synth_stat.txt``). The outline and the bumps stay as they were.
