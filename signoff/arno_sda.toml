@@ -28,6 +28,11 @@ model = ["tb/models/fakeram7_256x32.sv"]
 mode = "func"
 workload = "test=workload"
 
+# power on the workload at most 20% under Release 1.1's 81.7 mW, since four instances sit in each chip
+[[goal]]
+figure = "power_mw"
+max = 66
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -25,10 +25,12 @@ Figures come from the runs named; `runs/runs.rst` lists them. route-5g is the la
 | utilization | 54% of the L at RTL freeze | 53.97% at freeze; 55.5% of the L placed (with taps), 59.7% in the final layout (taps aside) | `runs/rtl_freeze.rst`, route-5g `scripts/check_floorplan` and `scripts/check_layout` |
 | SLVT share | at most 28% of instances | 15.0% (19,093 of 126,972) | route-5g, `scripts/check_layout` |
 | static IR drop | at most 2.4% per rail at workload power, 3% at 1.25 times | VDD 1.41% (9.87 mV) and VSS 1.92% (13.4 mV) at workload; 1.76% and 2.40% at 1.25 times (static drop is linear in current); estimates resting on the fixed SRAM powers, maps in `doc/images/ir_VDD.png` and `ir_VSS.png` | route-5g, sign-off run |
-| power | | 81.7 mW on the workload at TT, of which 42.9 mW in the macros | route-5g, sign-off run |
+| power | at most 66 mW on the workload (the project's goal for the next release, open in `signoff/pending`) | 81.7 mW on the workload at TT, of which 42.9 mW in the macros (route-5g); the RTL since commit `f5dd97e` clocks each SRAM through its own gate and feeds the statistics lanes from a gated copy, which takes 27.4 mW off a placement-free estimate (65.5 to 38.0 mW), not yet through the flow to a routed layout | route-5g, sign-off run; `runs/power.rst` |
 | routing | signals M1 to M7, M8 and M9 power only; DRC and LVS clean | signals on M2 to M7, no router violation, no DRC violation of a judged rule, LVS passed | route-5g, sign-off run |
 
 RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps, and lists the two changes made since, each with its reason.
+
+The RTL changed after Release 1.1 for power (`runs/rtl_freeze.rst`, `runs/power.rst`): the figures above are route-5g's, built from the RTL of commit `4edf688`, and no layout of the current RTL has been routed or signed off yet.
 
 Release 1.1 is route-5g, signed off by its release run (`make signoff RELEASE=1` at commit `8023862`): `SIGNOFF PASS arno_sda: 29 passed`, with `signoff/pending` empty (`runs/release.rst`). Its sign-off run (`RECORD=1`, at commit `344f8d5`) ended `SIGNOFF PASS arno_sda: 28 passed` and wrote `runs/signoff.csv`. The project's own checks passed 10 of 10 in both runs, with the same figures: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.0%), floorplan 14/14 (utilization judged on the placed database, 55.5%), clock tree 12/12 (every clock-network pin within 60 ps in both modes at every corner, worst 53.0 ps at SS), shift coverage 3/3, the fault cases of the own checks 6/6, IR maps and bump currents written (up to 26.0 mA a bump at workload, 32.4 mA at 1.25 times).
 
@@ -36,7 +38,9 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Hold at FF passes by 1.41 ps only on route-5g, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) swaps flavors on the few endpoints under 0.5 ps, and the hold repair before the repairs' route uses a 6 ps margin, which the route takes back.
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not built yet. The RTL changes for power are in and pass the locked bench, coverage and mutants; the clock-tree stage hangs each SRAM's gate on the tree. A build from an empty `build/` through the sign-off has not been run on them; a trial at commit `f5dd97e` reached the clock tree (`runs/power.rst`).
+- Hold at FF passes by 1.41 ps only on route-5g, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); no routed layout has been through it yet.
+- The repairs' route stays a full route of every signal net: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). A build from an empty `build/` therefore holds two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
 - Clock tree: the clock wire cuts run after detailed route; the clock-tree stage still moves the SRAM clock buffers up the tree without moving them in place. `clk` skew is 104.8 ps at SS, the clock gates lead their registers by 87.7 ps on average (most 113.9 ps), and the SRAMs are clocked 38 to 107 ps ahead of the register mean.
 - `scripts/check_floorplan` holds the placed database to the utilization band of 48 to 60% (55.5% on route-5g); on the final layout it prints the figure (60.2% with taps) and judges the other items there.
@@ -45,12 +49,11 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - The six-cycle parent bound is enumerated only for walks with early termination off and depth limits that allow every option; 1,363 parents meet it with no margin. Other settings rest on the RTL assertion.
 - Early termination no longer shortens the walk, since the walker sends every state; it changes only the options compared.
 - The five surviving mutants are argued to be invisible at the ports in the specification, section "Verification", and not tested.
-- Assertions in `stats_pack`, `split_evaluator` and `satd_lane` still fire from random register values before the reset has acted; those of `sample_input` wait for it.
 - The rtl check compares the statistics fields and the evaluator's window registers through their fan-out, because synthesis renames their bits by a flat index and drops constant ones (`[[retimed]]` in `signoff/arno_sda.toml`).
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
 - The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
-- CI takes about 34 min against an aim of 20: `.ci/run` in a clean clone of commit `a710fb3` with an empty HOME passed 6 of 6 steps, the sign-off of sources in 191 s and the flow to placement in 1,694 s, one after the other. Running the sign-off of sources beside placement would save about 3 min; it is not done, since those groups and synthesis's netlist have not been shown to stay apart.
+- CI takes about 34 min against an aim of 20 (`.ci/run` in a clean clone of commit `a710fb3` with an empty HOME: the sign-off of sources in 191 s and the flow to placement in 1,694 s, one after the other). The sign-off of sources now runs beside synthesis and placement, since its groups read only the RTL and the bench (`signoff help function`). Global placement alone, timing and routability driven, takes about 24 min of the flow at 12 threads (trial at commit `f5dd97e`), so CI cannot reach 20 min while it runs the flow's own placement.
 
 ## Building
 
@@ -72,9 +75,12 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make views` | hand-off views from the final database: GDS, LEF abstract, netlists, SPEF, SDC per mode and corner, Liberty per corner; `scripts/check_views` reads them back |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
+| `tb/run_bench_cases` | the bench built by hand: random starts in which no RTL assertion may fire, and the bad cases of `tests/cases/bench_*`, each of which must fail as its file says |
+| `tb/run_activity_probe` | the share of `clk` edges at which each clock gate is open and each SRAM enabled, on the workload |
+| `scripts/power_estimate DB` | workload power of a placed or clock-tree database by cause and unit (gate-level activity, placement parasitics at TT) |
 | `make signoff` | every stage from a clean checkout, then `scripts/run_signoff`: `signoff run signoff/arno_sda.toml` and the project's own checks of the layout (scan shift, four-state reset, clock tree, SLVT share and utilization, IR maps, floorplan and grid targets, the fault cases of the own checks); `RELEASE=1` adds `--release`, where nothing may be open, `RECORD=1` writes `runs/signoff.csv` |
 
-`build/` holds every result and is not committed. `.ci/run` is the landing check and the project's test command: the model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and grid targets (`make check-floorplan`) and `scripts/check_layout` on the placed database. The clock tree, routing and the own checks of the layout, with `tests/run_check_faults` showing each of them failing on a bad input, run in `make signoff`. Every tool runs at a fixed thread count.
+`build/` holds every result and is not committed. `.ci/run` is the landing check and the project's test command: the model checks, `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement (those groups read only the RTL and the bench), `signoff run --early` on the placed database, the floorplan, scan and grid targets (`make check-floorplan`) and `scripts/check_layout` on the placed database. The clock tree, routing and the own checks of the layout, with `tests/run_check_faults` showing each of them failing on a bad input, run in `make signoff`. Every flow stage runs at `FLOW_THREADS` = 12 threads whatever `NUM_CORES` is, and each stage's content stamp holds that count, so a build from an empty `build/` repeats the last; `NUM_CORES` sets only the views' sessions and the sign-off's jobs.
 
 ## Documents
 
