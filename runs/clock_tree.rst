@@ -92,3 +92,91 @@ Hold repair at FF left 11,610 hold buffers in cts-1 (``hold*``). Of the chains' 
 cts-4 is cts-3's script on place-3, where the bank rows moved onto M4 tracks (``runs/routing.rst``). Its setup repair ran 2,600 iterations in 55 minutes between -52 and -88 ps and was stopped; with the repair bounded to 500 moves it ended at -98.8 ps. Hold repair then reported "Unable to repair all hold checks within margin" (RSZ-0064) after 1,318 insertions and left -96.2 ps at FF, where cts-3 had inserted 6,708 and met hold. Why the hold repair stopped early is not yet found.
 
 cts-4 is the database that goes on to routing. Still open: the early clock-gate pins cost every enable path about 160 ps, the gated and ungated branches differ by about 90 ps, which the hold buffers on the scan chains pay for, and 17 clock nets need another buffer level. Splitting the largest gates' fanout, so that every gated subtree is one level deep, is the next change to try.
+
+Gated SRAM clocks and a shallower tree
+--------------------------------------
+
+With the SRAM clock gates in the RTL, the stage takes each gate's clock pin off the net instead of the SRAM's, feeds the gate from the SRAM's own buffer at the nearest ungated leaf's parent net, and stands the gate beside the macro with the second buffer between gate and pin (``specification.rst``, section "Memories"). Two trials ran the stage at 12 threads: cts-8 on the placement of commit ``7e74aeb``, whose cost-bank gates opened on the granted ``ce_in``, and cts-9 on place-6 of commit ``f5dd97e``, whose gates open on ``bank_clock_on``.
+
+On cts-8 after the tree (placement parasitics, SS) the gates' enables read -72.3 to -105.4 ps before repair, against -21.0 to -61.5 ps at the same banks' ``ce_in``. The worst, at bank 0::
+
+    943.00  943.00   clock clk (rise edge)
+    ...
+     41.04 1228.29 ^ sram_clkdrv_u_split_evaluator_bank_0__u_cost_bank_u_ram/Y (BUFx12f_ASAP7_75t_L)
+      3.69 1231.99 ^ u_split_evaluator.bank[0].u_cost_bank.u_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+    -68.53 1169.14   library setup time
+            -72.32   slack (VIOLATED)
+
+The path started at ``read_valid`` and ran through 19 cells of the evaluator's bank arbitration. cts-8 was stopped in its setup repair. On cts-9 the enables read -59.0 to +17.4 ps after the tree and -10.7 to +18.8 ps after the stage, the statistics memories' +53.1 and +67.6 ps, and the banks' ``ce_in`` +32.6 to +57.6 ps.
+
+The tree builder itself was then tried with other settings on the same placements, each run stopped after the tree, the SRAM hookup and the clock-driver sizing (placement parasitics, SS, ``clk`` register pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - settings
+     - latency min / mean / max (ps)
+     - skew (ps)
+     - levels max (mean)
+     - buffers
+   * - the stage's (clusters of 20 sinks within 20 um), cts-8's placement
+     - 296.7 / 392.8 / 490.5
+     - 193.8
+     - 16 (11.6)
+     - 1,786
+   * - BUFx8 to BUFx24, root BUFx24
+     - 331.5 / 412.4 / 535.9
+     - 204.3
+     - 14 (10.4)
+     - 1,771
+   * - ``-delay_buffer_derate 0.5`` or ``-balance_levels``
+     - as the stage's
+     - 
+     - 
+     - 
+   * - ``-no_insertion_delay``
+     - 232.6 / 343.1 / 392.7
+     - 160.0
+     - 8 (7.8)
+     - 1,682
+   * - ``-no_insertion_delay``, clusters of 30 within 30 um
+     - 231.2 / 334.3 / 377.8
+     - 146.5
+     - 8 (7.8)
+     - 1,647
+   * - gates cloned at 20 registers instead of 48, place-6
+     - 315.1 / 362.4 / 446.1
+     - 131.0
+     - 15 (10.0)
+     - 2,573 and 741 gates
+   * - the same with ``-no_insertion_delay``, clusters of 30
+     - 229.8 / 339.1 / 373.6
+     - 143.8
+     - 8 (7.8)
+     - 2,319 and 741 gates
+
+The stage's tree balances the 737 ungated registers against the gated ones with nine BUFx16f delay buffers in a chain at the root of the register tree. ``-no_insertion_delay`` drops them and the tree loses half its levels, but the ungated registers are then clocked 80 to 100 ps ahead of the gated ones (on cts-8's placement 250.6 against 348.4 ps mean). The whole stage was run on place-6 with the stage's settings (cts-9) and with ``-no_insertion_delay`` and clusters of 30 (cts-9-ni), side by side on seven cores each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-9
+     - cts-9-ni
+   * - after the tree: setup WNS / TNS at SS
+     - -172.3 ps / -24.6 ns
+     - -135.4 ps / -49.2 ns
+   * - after the tree: hold WNS at SS / FF
+     - -99.0 / -66.1 ps
+     - -171.7 / -120.8 ps
+   * - end of setup repair: WNS / TNS
+     - -26.4 ps / -1.5 ns
+     - -40.4 ps / -11.4 ns after 654 moves, stopped
+   * - end of the stage: setup WNS / TNS, hold at SS / FF
+     - -11.7 ps / -0.14 ns, +8.0 / +4.6 ps
+     - 
+   * - hold buffers, cells, time
+     - 4,250; 123,983; 62 min
+     - 
+
+The shallower tree costs more in setup and hold than its buffers save, so the stage keeps its settings. Balancing the ungated registers with delay at their own leaves instead of a chain at the root is not tried yet. cts-9 needs 4,250 hold buffers, where cts-7 of route-5 needed 8,896 (``runs/closure.rst``), and moves each SRAM's buffer four to six levels up the tree, which takes much of the stage's time (about a minute of parasitics estimate per move).

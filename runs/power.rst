@@ -8,6 +8,8 @@ Where the power goes
 
 The power check needs a routed database, so the breakdown comes from ``scripts/power_estimate``. It runs the locked bench's ``test=workload`` on the netlist of a database in Verilator (cells from their Liberty functions, a SAIF of the whole run, 18,657 ``clk`` cycles), reads that activity into OpenSTA at TT with placement parasitics, and sums each instance's power by cause and by unit. A cell belongs to the unit in its name or in the name of a net it drives, else to the unit of the cells that it feeds. Registers count as gated when a clock gate lies between them and the clock port. The macros' fixed powers of the limits are added.
 
+The script fails when less than 95% of the pins take their activity from the simulation; given the bench's SAIF under a wrong scope (``--scope arno_sda_tb/nothing`` on cts-9) it stopped with "only 0.0% of the pins have simulated activity".
+
 On the floorplan database of Release 1.1's RTL (commit ``4edf688``, no placement, so no wire capacitance and no clock tree), the estimate reads 65.5 mW, against Release 1.1's 81.7 mW on its routed layout. The 16.2 mW between them are the wires' switching power and the clock tree.
 
 .. list-table::
@@ -110,8 +112,8 @@ Ranking
      - up to about 4 mW of their 5.2 mW
      - the squarers, steps and sample sum in front of the first registers, at 11% instead of 88% of the cycles
    * - a shallower clock tree
-     - part of the tree's power, not yet measured
-     - the clock tree's share of the 16.2 mW that wires and the tree add on the routed layout
+     - at most the power of about 100 clock buffers of 1,786
+     - ``-no_insertion_delay`` halves the tree's levels but keeps all leaf buffers; it costs setup and hold (``runs/clock_tree.rst``) and is not used
    * - gating the ungated registers
      - at most 1.0 mW
      - the 783 ungated registers' power above
@@ -155,3 +157,10 @@ The same estimate on the floorplan database of the changed RTL (commit ``f5dd97e
      - 38.03
 
 The macros lose 22.9 mW, as the enabled edges predicted, and the statistics lanes 4.5 mW (5.99 to 1.45 mW, of which logic 5.23 to 0.94 mW), while the copy's registers add 0.1 mW in ``sample_input``. The 27.4 mW taken off 81.7 mW would leave about 54 mW on a routed layout whose wires and clock tree draw what Release 1.1's did. That is an estimate; the figure that counts is the power check on the routed layout.
+
+With the clock tree and placement parasitics (cts-9, the clock-tree database of commit ``f5dd97e``, ``scripts/power_estimate --tree-built``) the estimate reads 50.8 mW: logic 16.9, fixed SRAM powers 13.0, gated registers 8.3, macros 6.9, clock buffers 3.7, ungated registers 1.0, hold buffers 0.6, clock gates 0.3 mW. By unit the SATD lanes lead with 12.6 mW, then the evaluator with its banks (11.8), the unit feeder (7.8) and the statistics lanes (2.0). Routed wires draw more than the placement estimate, so the routed figure will be higher; how much higher is what the next build measures.
+
+Checks on the changed RTL
+-------------------------
+
+At commit ``f5dd97e``: ``signoff run --only lock,design,bench,coverage,mutants`` passed (bench 16 of 16, mutants 26 of 30 and 19 of 20). ``tb/run_bench_cases`` passed 7 of 7 and ``tb/run_backend_bench`` both CTUs. ``scripts/four_state_sim`` passed 12 of 12 on the synthesized netlist, ``scripts/scan_shift_sim`` 16 of 16 chains on place-6, and ``scripts/check_shift_coverage`` 3 of 3 on cts-9: in shift every one of the 14,074 register and SRAM clock pins gets its active edge, the ten SRAMs through their gates. Equivalence, gate-level simulation and the checks of a routed layout have not been run on it.

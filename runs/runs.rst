@@ -267,3 +267,48 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 17,404
      - ``closure.rst``, ``release.rst``
+   * - place-6a
+     - placement of commit ``7e74aeb`` (SRAM clock gates on the granted enable), 12 threads
+     - -6.9
+     - -0.06
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - cts-8
+     - clock tree of place-6a with the SRAM gates; stopped in setup repair at -65.6 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - place-6
+     - placement of commit ``f5dd97e`` (bank clock enables, statistics copy), 12 threads, 30 min
+     - 0.6
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - cts-9
+     - clock tree of place-6, the stage's settings, 62 min
+     - -11.7
+     - -0.14
+     - 4.6
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - cts-9-ni
+     - clock tree of place-6 with ``-no_insertion_delay``; stopped in setup repair at -40.4 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``

@@ -42,7 +42,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - Hold at FF passes by 1.41 ps only on route-5g, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); no routed layout has been through it yet.
 - The repairs' route stays a full route of every signal net: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). A build from an empty `build/` therefore holds two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
-- Clock tree: the clock wire cuts run after detailed route; the clock-tree stage still moves the SRAM clock buffers up the tree without moving them in place. `clk` skew is 104.8 ps at SS, the clock gates lead their registers by 87.7 ps on average (most 113.9 ps), and the SRAMs are clocked 38 to 107 ps ahead of the register mean.
+- Clock tree: the clock wire cuts run after detailed route; the clock-tree stage still moves the SRAM clock buffers up the tree without moving them in place. `clk` skew is 104.8 ps at SS on route-5g, the clock gates lead their registers by 87.7 ps on average (most 113.9 ps), and the SRAMs are clocked 38 to 107 ps ahead of the register mean. A shallower tree without the builder's latency balancing (`-no_insertion_delay`, half the levels, 100 buffers fewer) was tried on the clock-tree stage and left setup at -40.4 ps and 11.4 ns of negative slack where the stage's own tree had -26.4 ps and 1.5 ns, so the stage keeps its settings (`runs/clock_tree.rst`).
 - `scripts/check_floorplan` holds the placed database to the utilization band of 48 to 60% (55.5% on route-5g); on the final layout it prints the figure (60.2% with taps) and judges the other items there.
 - The instance count is about 2.5 times the first estimate of 50,000 (127,047 cells in the final layout of route-5g), against the locked planned size of 110,000.
 - The plan puts every cost bank within about 60 um of the evaluator. With the rows along both edges of the 179 um arm, the row centres lie 135 um apart, so no placement meets that for both rows.
@@ -53,7 +53,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
 - The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
-- CI takes about 34 min against an aim of 20 (`.ci/run` in a clean clone of commit `a710fb3` with an empty HOME: the sign-off of sources in 191 s and the flow to placement in 1,694 s, one after the other). The sign-off of sources now runs beside synthesis and placement, since its groups read only the RTL and the bench (`signoff help function`). Global placement alone, timing and routability driven, takes about 24 min of the flow at 12 threads (trial at commit `f5dd97e`), so CI cannot reach 20 min while it runs the flow's own placement.
+- CI takes about 33 min against an aim of 20: `.ci/run` in a clean clone of commit `f53a61e` with an empty HOME passed 6 of 6 in 1,961 s, the sign-off of sources (250 s) beside synthesis and placement (1,804 s), with a trial's global route running beside it for its last 10 min (Release 1.1's landing: 34 min, the two one after the other). Global placement alone, timing and routability driven, takes about 24 min of the flow at 12 threads, so CI cannot reach 20 min while it runs the flow's own placement.
 
 ## Building
 
