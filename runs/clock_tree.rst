@@ -180,3 +180,5 @@ The stage's tree balances the 737 ungated registers against the gated ones with 
      - 
 
 The shallower tree costs more in setup and hold than its buffers save, so the stage keeps its settings. Balancing the ungated registers with delay at their own leaves instead of a chain at the root is not tried yet. cts-9 needs 4,250 hold buffers, where cts-7 of route-5 needed 8,896 (``runs/closure.rst``), and moves each SRAM's buffer four to six levels up the tree, which takes much of the stage's time (about a minute of parasitics estimate per move).
+
+cts-9 went on to global route (grt-9): no overflow, 949,527 um of estimated wire, -69.6 ps of setup at SS right after the route and -49.6 ps (-3.24 ns) after the stage's repairs, hold +6.4 ps at SS and +4.7 ps at FF, 124,449 cells. The worst paths end at the evaluator's leaf-queue clock gate. route-5's grt-5 ended at -35.3 ps (``runs/closure.rst``), and its post-route swaps closed setup from there.

@@ -312,3 +312,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - 
      - ``clock_tree.rst``
+   * - grt-9
+     - global route of cts-9 (no overflow, 949,527 um), repair on the routed estimates, 44 min on eight cores beside CI
+     - -49.6
+     - -3.24
+     - 4.7
+     - 0
+     - 
+     - 
+     - ``clock_tree.rst``
