@@ -101,7 +101,7 @@ The plan to clock each SRAM through a gate of its own, opened by its ``ce_in``, 
      - The plan put the wrapper's ICGx1 in place of the buffer beside the macro. Driving the 25 fF clock pin at SS with a 40 ps input slew, it rises in 196 ps with a 385 ps transition (237 ps at TT), beyond the macros' 227 ps table and the 60 ps clock-pin limit. ICGx4 still gives 102 ps.
      - high
      - The gate stands beside the macro and drives the buffer that was there before, so the macro pin keeps its buffer and the gate sees one buffer input.
-     - ``scripts/check_clock_tree`` on the clock-tree database
+     - the clock-tree stage's slew sizing on cts-9 leaves no SRAM clock net over 45 ps at SS (placement estimates); ``scripts/check_clock_tree`` on a routed layout is not yet run
    * - R16
      - With the gate's delay in the branch, the buffer that feeds it must sit high enough in the tree for the macro pin to lead the registers by 40 ps. A shallower tree leaves less room: below a mean insertion of about the branch's own delay plus 40 ps the lead cannot be met and the read paths lose setup.
      - medium
@@ -136,7 +136,7 @@ The plan to clock each SRAM through a gate of its own, opened by its ``ce_in``, 
      - Found on the first trial after the review: with the gate at the macro, the cost banks' enable through the arbitration read -72 to -105 ps at SS after the clock tree, before repair, 50 to 65 ps worse than the same enable at ``ce_in``, since the gate's latch is reached ahead of the macro and needs 68.5 ps of setup.
      - high
      - The banks' gates open on ``bank_clock_on``, every access that the arbitration may grant, from registers and the bank map. It opens at exactly the enabled edges on the workload (23.2%).
-     - ``tb/run_activity_probe``; ``tests/cases/bench_bank_clock_no_reads.sed`` in ``tb/run_bench_cases``; gate enable slack on the next trial's clock-tree database
+     - ``tb/run_activity_probe``; ``tests/cases/bench_bank_clock_no_reads.sed`` in ``tb/run_bench_cases``; on cts-9 the gates' enables read -59.0 to +17.4 ps after the tree and -10.7 to +18.8 ps after the stage (``runs/clock_tree.rst``)
 
 Statistics copy of the unit registers
 -------------------------------------
