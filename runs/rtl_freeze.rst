@@ -67,15 +67,17 @@ Changes after the freeze
    * - 7e74aeb
      - the assertions of ``stats_pack``, ``split_evaluator``, ``satd_lane``, ``candidate_select``, ``tree_walker``, ``tree_output`` and ``stats_memory`` wait for a reset as those of ``sample_input`` do
      - the bench run ``test=both_resets +seed=9 +verilator+rand+reset+2`` built by hand failed at time 0 on ``stats_pack``'s check that two aligned squares complete in one cycle, before the reset had acted; with the hold-off, 12 random-start runs fire no assertion and 44 without it (``tb/run_bench_cases``)
-   * - (this change)
+   * - f5dd97e
      - each cost bank's clock gate opens on ``bank_clock_on``, every access that the arbitration may grant the bank, taken from registers and the bank map ahead of the arbitration; ``ce_in`` stays the granted enable
      - on the first trial's clock-tree database the gates' enables through the arbitration read -72 to -105 ps at SS before repair, the banks' ``ce_in`` -21 to -62 ps (design review R27)
-   * - (this change)
+   * - f5dd97e
      - each statistics lane reads a copy of its unit registers (original quadrant, right and lower neighbours, quadrant number) that a clock gate of its own loads only with the last candidate of an original; the right and lower neighbour registers move into that group
      - ``runs/power.rst``, section "Statistics lanes": the two lanes' combinational logic draws 5.2 mW of the placement-free estimate while their first registers load on 11.0% of the edges and their inputs change on 87.8%
 
 The first change adds two reset terms and takes two registers off the output clock gate. It leaves the outline and the bumps as they were.
 
 The second change touches the assertion block of ``sample_input`` only. Synthesis reads the RTL with assertions ignored, so ``reset_seen`` has no load and is removed: a Yosys read of the module with the flow's ``read_slang`` options, followed by ``proc`` and ``opt_clean``, gives the same cells before and after it. The synthesis stamp still changes with the file.
+
+The statistics copy adds 324 flip-flops (320 data, 4 quadrant) and two clock gates: 14,063 flip-flops, 139 ICGs and 109,849 cells after synthesis, 19,805 um2 of synthesized cell area against 19,734 um2 before it. On place-6 the cells fill 49.1% of the rows, and the outline stays.
 
 The clock gates add ten ICG cells and take the macros' clock pins off the tree; the wrappers' checks add registers that only assertions read, which synthesis removes (137 ICGs and 109,744 cells after synthesis against 127 and 109,769 before, ``build/arno_sda/reports/1_synth_stat.txt``). The outline and the bumps stay as they were.
