@@ -229,11 +229,18 @@ estimate_parasitics -placement
 # ungated registers). Each SRAM's first buffer is moved up the tree, a driver at a time, until the SRAM is
 # clocked at least 40 ps ahead of the registers' mean at SS; the read path gains what the SRAM's inputs lose.
 proc sta_ps {seconds} { sta::time_sta_ui $seconds }
-proc sram_latency {inst} {
+proc pin_latency {name} {
     sta::worst_slack_cmd max
-    set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
     set found [::clock_arrival::at_vertex $vertex rise]
     sta_ps [dict get $found clk slow]
+}
+proc sram_latency {inst} { pin_latency "[$inst getName]/clk" }
+proc move_trunk {trunk net} {
+    $trunk setDoNotTouch 0
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect $net
+    $trunk setDoNotTouch 1
 }
 set register_mean [mean_clock_arrival clk slow]
 foreach entry $srams_clocked {
@@ -241,14 +248,30 @@ foreach entry $srams_clocked {
     set suffix [string map {\\ {} [ _ ] _ . _} [$inst getName]]
     set trunk [[ord::get_db_block] findInst sram_clkdrv_$suffix]
     set moves 0
+
+    # The branch below the trunk's input keeps about its delay wherever the trunk hangs, so the level that
+    # gives the lead is read from the arrivals up the driver chain. The trunk goes in one move to the level
+    # below it, since the longer wire from a higher driver can make the estimate early, and the loop below
+    # climbs the rest a level at a time on new parasitics. Each estimate of the whole design takes a minute.
+    set driver [net_driver [[$trunk findITerm A] getNet]]
+    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set branch [expr {[sram_latency $inst] - [pin_latency "[$driver getName]/Y"]}]
+        set chain [list $driver]
+        while {[pin_latency "[[lindex $chain end] getName]/Y"] + $branch > $register_mean - 40} {
+            set above [net_driver [[[lindex $chain end] findITerm A] getNet]]
+            if {$above eq "" || ![regexp {^BUF} [[$above getMaster] getName]]} break
+            lappend chain $above
+        }
+        if {[llength $chain] > 2} {
+            set moves [expr {[llength $chain] - 2}]
+            move_trunk $trunk [[[lindex $chain end-1] findITerm Y] getNet]
+            estimate_parasitics -placement
+        }
+    }
     while {[sram_latency $inst] > $register_mean - 40} {
         set driver [net_driver [[$trunk findITerm A] getNet]]
         if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
-        set parent [[$driver findITerm A] getNet]
-        $trunk setDoNotTouch 0
-        [$trunk findITerm A] disconnect
-        [$trunk findITerm A] connect $parent
-        $trunk setDoNotTouch 1
+        move_trunk $trunk [[$driver findITerm A] getNet]
         estimate_parasitics -placement
         incr moves
     }
