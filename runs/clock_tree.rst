@@ -183,4 +183,4 @@ The shallower tree costs more in setup and hold than its buffers save, so the st
 
 cts-9 went on to global route (grt-9): no overflow, 949,527 um of estimated wire, -69.6 ps of setup at SS right after the route and -49.6 ps (-3.24 ns) after the stage's repairs, hold +6.4 ps at SS and +4.7 ps at FF, 124,449 cells. The worst paths end at the evaluator's leaf-queue clock gate. route-5's grt-5 ended at -35.3 ps (``runs/closure.rst``), and its post-route swaps closed setup from there.
 
-The SRAM buffers' climb estimated the parasitics of the whole design after every level, about a minute each, 50 estimates on cts-9. The stage now reads the level that should give the lead from the clock arrivals up the driver chain, moves the buffer in one step to the level below it, and climbs the rest a level at a time as before. Run on place-6 as far as the tree's database (3 threads, beside the trial's detailed route), it put all ten SRAMs at the same levels and latencies as cts-9 (296.3 to 312.4 ps against the register mean of 353.1 ps). A first form that moved straight to the predicted level put two banks a level higher than needed (286.1 and 282.7 ps), 20 ps more lead than the rule asks, which the SRAMs' input paths and gate enables would have paid.
+The SRAM buffers' climb estimated the parasitics of the whole design after every level, about a minute each, 49 estimates on cts-9 (3 to 6 levels per SRAM). The stage now reads the level that should give the lead from the clock arrivals up the driver chain, moves the buffer in one step to the level below it, and climbs the rest a level at a time as before. Run on place-6 as far as the tree's database (3 threads, beside the trial's detailed route), it put all ten SRAMs at the same levels and latencies as cts-9 (296.3 to 312.4 ps against the register mean of 353.1 ps). A first form that moved straight to the predicted level put two banks a level higher than needed (286.1 and 282.7 ps), 20 ps more lead than the rule asks, which the SRAMs' input paths and gate enables would have paid.
