@@ -10,7 +10,7 @@ The power check needs a routed database, so the breakdown comes from ``scripts/p
 
 The script fails when less than 95% of the pins take their activity from the simulation; given the bench's SAIF under a wrong scope (``--scope arno_sda_tb/nothing`` on cts-9) it stopped with "only 0.0% of the pins have simulated activity".
 
-On the floorplan database of Release 1.1's RTL (commit ``4edf688``, no placement, so no wire capacitance and no clock tree), the estimate reads 65.5 mW, against Release 1.1's 81.7 mW on its routed layout. The 16.2 mW between them are the wires' switching power and the clock tree.
+On the floorplan database of Release 1.1's RTL (commit ``4edf688``, no placement, so no wire capacitance and no clock tree), the estimate reads 65.5 mW, against Release 1.1's 81.7 mW on its routed layout. The 16.2 mW between them are mostly the wires' switching power and the clock tree.
 
 .. list-table::
    :header-rows: 1
