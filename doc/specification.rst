@@ -218,7 +218,7 @@ Memories
 
 Both macros are single-port, read one cycle after the address with the old contents during a write, and have only a typical timing view, which takes a 10% derate. Their behavioural models in ``rtl/`` replace the kit's, whose write ORs new data into the old word.
 
-Both macros draw 1.345 pJ at each edge of their clock pin whether ``ce_in`` is high or not, so each macro is clocked through a clock gate of its own. The gate is an ICG in the wrapper (``cost_bank``, and each slot of ``stats_memory``) whose test enable is ``scan_en``. A statistics memory's gate opens with its ``ce_in``. A cost bank's gate opens on ``bank_clock_on``, every access that the evaluator's arbitration may grant the bank in that cycle: a routed read, an emission read, or a fresh record, the write buffer's oldest entry or a pending leaf record for that bank. It is taken from registers and the bank map, before the arbitration, since the granted ``ce_in`` comes too late for the gate's setup. On the workload it opens at exactly the edges at which the bank is enabled. A macro does nothing at an edge with ``ce_in`` low and keeps ``rd_out``, so it sees the same effective edges as an ungated macro and its read data is the same in every cycle, also while the tree stream is held and the emission waits in its capture step. No gate opens from the second edge of a reset on. Shift opens every gate. Capture opens a gate when the scanned state would open it in functional operation. Each wrapper asserts, from the first reset on, that its macro gets exactly the clock edges of the cycles in which the gate is enabled or ``scan_en`` is high, that the macro is never accessed with its gate shut, and that no gate opens from the second edge of a reset.
+Both macros draw 1.345 pJ at each edge of their clock pin whether ``ce_in`` is high or not, so each macro is clocked through a clock gate of its own. The gate is an ICG in the wrapper (``cost_bank``, and each slot of ``stats_memory``) whose test enable is ``scan_en``. A statistics memory's gate opens with its ``ce_in``. A cost bank's gate opens on ``bank_clock_on``, every access that the evaluator's arbitration may grant the bank in that cycle: a routed read, an emission read, or a fresh record, the write buffer's oldest entry or a pending leaf record for that bank. It is taken from registers and the bank map, before the arbitration, since the granted ``ce_in`` comes too late for the gate's setup. On the workload it opens at exactly the edges at which the bank is enabled. A macro does nothing at an edge with ``ce_in`` low and keeps ``rd_out``, so it sees the same effective edges as an ungated macro and its read data is the same in every cycle, also while the tree stream is held and the emission waits in its capture step. No gate opens from the second edge of a reset on. Shift opens every gate. Capture opens a gate when the scanned state would open it in functional operation. Each wrapper asserts, from the first reset on, that its macro gets exactly the clock edges of the cycles in which the gate is enabled or ``scan_en`` is high, and that no gate opens from the second edge of a reset. The cost bank also asserts that its macro is never accessed with its gate shut.
 
 The gate stands beside the macro's clock pin, with a buffer between them, since no ICG of the kit drives the 25 fF pin within the clock slew limit (ICGx1 gives about 385 ps at SS). The clock-tree stage feeds each gate by a buffer of its own from the parent net of the nearest leaf of the ungated register tree, and moves that buffer up the tree until the macro pin is clocked at least 40 ps ahead of the registers' mean at SS, which the read paths need. The gate's latch is reached a gate and a buffer earlier than the macro's pin, and ICGx1 needs 68.5 ps of setup at SS against the macro's 55 ps with its derate, so an enable ending at the gate has about 65 ps less than the same enable at ``ce_in``. After the clock tree of the first trial the cost banks' ``ce_in`` paths through the arbitration read -21 to -62 ps at SS before repair, and the same enable at the gates -72 to -105 ps, which is why the banks' gates take ``bank_clock_on``.
 
