@@ -14,6 +14,7 @@ source flow/clone_gates.tcl
 # In shift, scan_en is timed from the tester, and on route-4 the flops fed straight from its port buffer took it
 # 29 ps too early for hold at SS, which the flow's repair, on the functional SDC where scan_en is held, never
 # sees. Six buffers after the port buffer delay every SE pin; shift setup had 4.6 ns to spare.
+# Their nets take names of their own, since Yosys refuses a netlist in which a net and a cell share a name.
 set scan_port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set port_buffer ""
 foreach iterm [$scan_port_net getITerms] {
@@ -29,7 +30,7 @@ lassign [$port_buffer getLocation] scan_x scan_y
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set stage 0} {$stage < 6} {incr stage} {
     set delay_buffer [odb::dbInst_create [ord::get_db_block] $delay_master scan_en_delay_$stage]
-    set delay_net [odb::dbNet_create [ord::get_db_block] scan_en_delay_$stage]
+    set delay_net [odb::dbNet_create [ord::get_db_block] scan_en_delayed_$stage]
     [$delay_buffer findITerm A] connect $scan_net
     [$delay_buffer findITerm Y] connect $delay_net
     $delay_buffer setLocation $scan_x $scan_y

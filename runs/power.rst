@@ -160,7 +160,36 @@ The macros lose 22.9 mW, as the enabled edges predicted, and the statistics lane
 
 With the clock tree and placement parasitics (cts-9, the clock-tree database of commit ``f5dd97e``, ``scripts/power_estimate --tree-built``) the estimate reads 50.8 mW: logic 16.9, fixed SRAM powers 13.0, gated registers 8.3, macros 6.9, clock buffers 3.7, ungated registers 1.0, hold buffers 0.6, clock gates 0.3 mW. By unit the SATD lanes lead with 12.6 mW, then the evaluator with its banks (11.8), the unit feeder (7.8) and the statistics lanes (2.0). Routed wires draw more than the placement estimate, so the routed figure will be higher; how much higher is what the next build measures.
 
+On a routed layout
+------------------
+
+The trial went on through the first detailed route (route-6: 1 h 34 min, 8 iterations, 37,910 violations to 0) and the threshold-voltage swaps (``5_3_eco``). ``signoff run --only power,equiv,gatesim`` on that database, with a configuration that names it in place of the final one, first failed in all three groups: Yosys refused the netlist because the clock-tree stage had named the nets of the six ``scan_en`` delay buffers like the buffers themselves (``scan_en_delay_0``). On a copy with those nets renamed, as the stage now names them (``scan_en_delayed_0``), all three passed: equiv 6 of 6, gatesim 24 of 24 (the bench on the synthesized and the routed netlist, from random starts and from all ones), and power 4 of 4 with ``power_mw`` = 51.4 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - route-5g, Release 1.1 release run
+     - route-6 after the first route and swaps
+   * - ``power_mw``
+     - 81.7
+     - 51.4
+   * - ``macro_power_mw``
+     - 42.9
+     - 20.0
+   * - ``clock_power_mw``
+     - 
+     - 8.8
+   * - ``sequential_power_mw``
+     - 
+     - 9.4
+   * - ``combinational_power_mw``
+     - 
+     - 13.2
+
+This layout is not final: the repairs, their full route and the hold swaps still follow, and they add about 700 cells. It is 14.6 mW under the goal of 66 mW, 30.3 mW (37%) under Release 1.1. The goal stays open in ``signoff/pending`` until a release run measures it.
+
 Checks on the changed RTL
 -------------------------
 
-At commit ``f5dd97e``: ``signoff run --only lock,design,bench,coverage,mutants`` passed (bench 16 of 16, mutants 26 of 30 and 19 of 20). ``tb/run_bench_cases`` passed 7 of 7 and ``tb/run_backend_bench`` both CTUs. ``scripts/four_state_sim`` passed 12 of 12 on the synthesized netlist, ``scripts/scan_shift_sim`` 16 of 16 chains on place-6, and ``scripts/check_shift_coverage`` 3 of 3 on cts-9: in shift every one of the 14,074 register and SRAM clock pins gets its active edge, the ten SRAMs through their gates. Equivalence, gate-level simulation and the checks of a routed layout have not been run on it.
+At commit ``f5dd97e``: ``signoff run --only lock,design,bench,coverage,mutants`` passed (bench 16 of 16, mutants 26 of 30 and 19 of 20). ``tb/run_bench_cases`` passed 7 of 7 and ``tb/run_backend_bench`` both CTUs. ``scripts/four_state_sim`` passed 12 of 12 on the synthesized netlist, ``scripts/scan_shift_sim`` 16 of 16 chains on place-6, and ``scripts/check_shift_coverage`` 3 of 3 on cts-9: in shift every one of the 14,074 register and SRAM clock pins gets its active edge, the ten SRAMs through their gates. Equivalence, gate-level simulation and power ran on the trial's routed database (above). The other checks of a routed layout have not been run on it.

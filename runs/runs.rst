@@ -321,3 +321,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - 
      - ``clock_tree.rst``
+   * - route-6
+     - detailed route of grt-9 (1 h 34 min, 37,910 violations to 0 in 8 iterations), swaps on its extraction (``5_3_eco``); the repairs read -0.1 ps and hold +6.0 ps at FF on their estimates with 696 cells added; power check 51.4 mW on ``5_3_eco``
+     - -37.9
+     - -0.15
+     - -7.4
+     - 
+     - 0
+     - 
+     - ``power.rst``

@@ -25,7 +25,7 @@ Figures come from the runs named; `runs/runs.rst` lists them. route-5g is the la
 | utilization | 54% of the L at RTL freeze | 53.97% at freeze; 55.5% of the L placed (with taps), 59.7% in the final layout (taps aside) | `runs/rtl_freeze.rst`, route-5g `scripts/check_floorplan` and `scripts/check_layout` |
 | SLVT share | at most 28% of instances | 15.0% (19,093 of 126,972) | route-5g, `scripts/check_layout` |
 | static IR drop | at most 2.4% per rail at workload power, 3% at 1.25 times | VDD 1.41% (9.87 mV) and VSS 1.92% (13.4 mV) at workload; 1.76% and 2.40% at 1.25 times (static drop is linear in current); estimates resting on the fixed SRAM powers, maps in `doc/images/ir_VDD.png` and `ir_VSS.png` | route-5g, sign-off run |
-| power | at most 66 mW on the workload (the project's goal for the next release, open in `signoff/pending`) | 81.7 mW on the workload at TT, of which 42.9 mW in the macros (route-5g); the RTL since commit `f5dd97e` clocks each SRAM through its own gate and feeds the statistics lanes from a gated copy, which takes 27.4 mW off a placement-free estimate (65.5 to 38.0 mW), not yet through the flow to a routed layout | route-5g, sign-off run; `runs/power.rst` |
+| power | at most 66 mW on the workload (the project's goal for the next release, open in `signoff/pending`) | 81.7 mW on the workload at TT, of which 42.9 mW in the macros (route-5g); the RTL since commit `f5dd97e` clocks each SRAM through its own gate and feeds the statistics lanes from a gated copy, which takes 27.4 mW off a placement-free estimate (65.5 to 38.0 mW); the power check reads 51.4 mW on a trial of it after the first detailed route, not a final layout | route-5g, sign-off run; trial route-6, `runs/power.rst` |
 | routing | signals M1 to M7, M8 and M9 power only; DRC and LVS clean | signals on M2 to M7, no router violation, no DRC violation of a judged rule, LVS passed | route-5g, sign-off run |
 
 RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps, and lists the changes made since, each with its reason.
@@ -38,7 +38,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not built yet. The RTL changes for power are in and pass the locked bench, coverage and mutants; the clock-tree stage hangs each SRAM's gate on the tree. A build from an empty `build/` through the sign-off has not been run on them; a trial at commit `f5dd97e` reached global route at -49.6 ps of setup on the routed estimates, against -35.3 ps for route-5 (`runs/power.rst`, `runs/clock_tree.rst`).
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not built yet. The RTL changes for power are in and pass the locked bench, coverage and mutants; the clock-tree stage hangs each SRAM's gate on the tree. A build from an empty `build/` through the sign-off has not been run on them; a trial at commit `f5dd97e` reached global route at -49.6 ps of setup on the routed estimates (route-5: -35.3 ps), its first detailed route in 1 h 34 min, and -37.9 ps after the swaps on extracted parasitics, which the repairs took to -0.1 ps on their estimates (`runs/power.rst`, `runs/clock_tree.rst`).
 - Hold at FF passes by 1.41 ps only on route-5g, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); no routed layout has been through it yet.
 - The repairs' route stays a full route of every signal net: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). A build from an empty `build/` therefore holds two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
