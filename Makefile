@@ -105,7 +105,7 @@ $(BUILD)/4_cts.odb: $(STAMP)/cts
 grt: $(BUILD)/5_1_grt.odb
 
 $(STAMP)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/global_route.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
+	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/repairs.tcl flow/swaps.tcl flow/global_route.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_1_grt.odb: $(STAMP)/grt
 	STAGE=global_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
@@ -120,19 +120,20 @@ $(BUILD)/5_2_route.odb: $(STAMP)/route
 	STAGE=detail_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 # Post-route repair on the extracted parasitics of the routed database, in five stages: threshold-voltage swaps
-# for setup, which keep every wire; repairs that add and resize cells (clock-net and data slew, setup, hold) with
-# an incremental global route; the detailed route of that database in a session of its own; the swaps for setup
-# again on its extraction; and swaps for hold on the same extraction (runs/closure.rst)
+# for setup, which keep every wire; swaps for hold, then, only where the database still misses a bar, repairs
+# that add and resize cells (clock-net and data slew, setup, hold) with an incremental global route; the
+# detailed route of that database in a session of its own, which passes an unchanged database on; the swaps for
+# setup again on its extraction; and swaps for hold on the same extraction (runs/closure.rst)
 eco: $(BUILD)/5_7_eco_hold.odb
 
 $(STAMP)/eco: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
+	$(call stamp,$(BUILD)/5_2_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/swaps.tcl flow/eco.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_3_eco.odb: $(STAMP)/eco
 	STAGE=eco ECO_IN=5_2_route ECO_OUT=5_3_eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 $(STAMP)/eco_repair: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_3_eco.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/extraction.tcl flow/eco_repair.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
+	$(call stamp,$(BUILD)/5_3_eco.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/extraction.tcl flow/repairs.tcl flow/swaps.tcl flow/eco_repair.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_4_eco_repair.odb: $(STAMP)/eco_repair
 	STAGE=eco_repair $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_4_eco_repair.log
@@ -144,14 +145,14 @@ $(BUILD)/5_5_eco_route.odb: $(STAMP)/eco_route
 	STAGE=eco_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_5_eco_route.log
 
 $(STAMP)/eco_swap: $(BUILD)/5_5_eco_route.odb FORCE
-	$(call stamp,$(BUILD)/5_5_eco_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/eco.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
+	$(call stamp,$(BUILD)/5_5_eco_route.odb constraints/func.sdc $(STAGE_TCL) flow/extraction.tcl flow/swaps.tcl flow/eco.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_6_eco.odb: $(STAMP)/eco_swap
 	STAGE=eco ECO_IN=5_5_eco_route ECO_OUT=5_6_eco $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_6_eco.log
 
 # hold by threshold-voltage swaps on the same extraction, wires unchanged
 $(STAMP)/eco_hold: $(BUILD)/5_6_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_6_eco.odb $(BUILD)/5_5_eco_route.spef constraints/func.sdc $(STAGE_TCL) flow/eco_hold.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
+	$(call stamp,$(BUILD)/5_6_eco.odb $(BUILD)/5_5_eco_route.spef constraints/func.sdc $(STAGE_TCL) flow/swaps.tcl flow/eco_hold.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_7_eco_hold.odb: $(STAMP)/eco_hold
 	STAGE=eco_hold $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_7_eco_hold.log

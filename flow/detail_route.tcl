@@ -19,6 +19,12 @@ detailed_route \
     -drc_report_iter_step 10 \
     -verbose 1
 
+# the violations left, which decide whether the repairs after this route may keep its wires (flow/eco_repair.tcl)
+set out [open $reports/5_2_route_violations.txt w]
+puts $out "violations [drt::detailed_route_num_drvs]"
+close $out
+puts "route: [drt::detailed_route_num_drvs] violations left"
+
 # ASAP7's technology LEF has no antenna rules, so there is nothing to repair
 check_antennas -report_file $reports/5_2_antennas.rpt
 save_stage 5_2_route

@@ -7,6 +7,22 @@ set reports $build/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Where the repairs were not needed (flow/eco_repair.tcl), every signal net of two pins or more keeps its wire
+# from the first route and the database passes on as it is.
+set unwired 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { incr unwired }
+}
+if {$unwired == 0} {
+    puts "route: every signal net keeps its wire, nothing to route"
+    check_antennas -report_file $reports/5_5_antennas.rpt
+    connect_supplies
+    save_stage 5_5_eco_route
+    return
+}
+puts "route: $unwired signal nets without a wire"
+
 # Started from a saved database whose nets keep their wires, the router works with the memory and nearly the
 # time of a full route, and on route-5 it stopped twice in its third iteration on pins with no access point
 # (DRT-1231, 1 and then 4 pins of nets that the edits did not touch), 45 min into each attempt (runs/closure.rst).

@@ -3,6 +3,8 @@ source flow/kit.tcl
 source flow/vt_share.tcl
 source flow/reports.tcl
 source flow/supplies.tcl
+source flow/repairs.tcl
+source flow/swaps.tcl
 load_stage $build/4_cts.odb {slow fast} 1
 set reports $build/reports
 file mkdir $reports
@@ -18,13 +20,26 @@ save_stage 5_0_routed
 report_stage 5_0_routed.rpt
 report_stage_paths 5_0
 
-# repair on the routed estimates; the incremental router follows every change from here on
+# Repair on the routed estimates, toward the bars of the final layout, so that the first detailed route can
+# be the only one (flow/eco_repair.tcl passes the routed database on unchanged where it meets them): the clock
+# network's slew as after detailed route, data slew to 10% under Liberty's limit, setup, then hold with a
+# margin for the route. On route-6 the worst hold at FF went from +4.7 ps on these estimates to -7.4 ps on the
+# extraction after detailed route, so hold is repaired to 12 ps here. The incremental router follows every
+# change from here on.
 global_route -start_incremental
-repair_design
+repair_clock_slew 55
+split_clock_wires 55 BUFx12f_ASAP7_75t_L
+buffer_register_clock_pins 55 BUFx4_ASAP7_75t_L
+repair_design -slew_margin 10
+repair_clock_slew 55
 # as after the tree, setup repair is bounded, since beyond a few hundred moves it only trades one
-# clock-gate enable path for another
+# clock-gate enable path for another; threshold-voltage swaps on the failing paths follow, then a second
+# bounded round from where they leave it
 repair_timing -setup -repair_tns 20 -skip_last_gasp -max_iterations 500 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+setup_swap_rounds 20 0.22
+repair_timing -setup -repair_tns 20 -skip_last_gasp -max_iterations 500 -verbose
+repair_timing -hold -hold_margin 12 -verbose
+buffer_short_hold_endpoints
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 check_placement -verbose
