@@ -101,11 +101,19 @@ $(BUILD)/4_cts.odb: $(STAMP)/cts
 	mkdir -p $(LOGS) $(BUILD)/reports
 	STAGE=cts $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-# global route, which stops on any overflow, then repair on the routed estimates
+# global route, which stops on any overflow, with the clock network's slew repairs on its estimates; then a
+# route of their result and repair on its estimates
 grt: $(BUILD)/5_1_grt.odb
 
-$(STAMP)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/repairs.tcl flow/swaps.tcl flow/global_route.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
+$(STAMP)/grt_clock: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/repairs.tcl flow/grt_clock.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
+
+$(BUILD)/5_0_clock.odb: $(STAMP)/grt_clock
+	mkdir -p $(LOGS) $(BUILD)/reports
+	STAGE=grt_clock $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_0_clock.log
+
+$(STAMP)/grt: $(BUILD)/5_0_clock.odb FORCE
+	$(call stamp,$(BUILD)/5_0_clock.odb constraints/func.sdc $(STAGE_TCL) flow/supplies.tcl flow/repairs.tcl flow/swaps.tcl flow/global_route.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/5_1_grt.odb: $(STAMP)/grt
 	STAGE=global_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_1_grt.log

@@ -1,7 +1,8 @@
 # repairs that add or resize cells, on the extracted parasitics of the routed database after the first
 # threshold-voltage swaps: hold swaps, then, where the database misses a bar, clock-net slew, data slew and
-# capacitance, setup, hold; then legalization of the new and resized cells and an incremental global route. The detailed route runs in a session of its own
-# (flow/eco_route.tcl), so that its memory is not added to this session's timer and parasitics.
+# capacitance, setup, hold; then legalization of the new and resized cells and an incremental global route. The
+# detailed route runs in a session of its own (flow/eco_route.tcl), so that its memory is not added to this
+# session's timer and parasitics.
 source flow/kit.tcl
 source flow/vt_share.tcl
 source flow/reports.tcl

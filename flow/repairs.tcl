@@ -3,6 +3,38 @@
 # buffered) and buffers before hold endpoints that repair_timing left short. Each reads the parasitics loaded in
 # the session.
 
+# A buffer in front of the given loads (dbITerms of one net), at (x, y) in database units. Where the session's
+# parasitics were read from a SPEF (the repairs after detailed route), the resizer inserts it. After
+# estimate_parasitics, on placement and global-route estimates alike, this OpenROAD's insert_buffer stops with
+# EST-0104 (inconsistent parasitics state), so a stage that sets ::odb_buffers makes the buffer in the database
+# and estimates again once it is placed and routed.
+set ::odb_buffers 0
+# the names of the buffers that these repairs add begin with the stage's prefix
+set ::buffer_prefix eco_
+proc add_buffer {master_name name net_name loads x y} {
+    set block [ord::get_db_block]
+    if {!$::odb_buffers} {
+        set dbu [$block getDbUnitsPerMicron]
+        set pins [lmap iterm $loads { sta::find_pin [$iterm getName] }]
+        insert_buffer -buffer_cell $master_name -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name $net_name
+        return
+    }
+    set input [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType [$input getSigType]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+}
+
 # worst slew and pins over 60 ps on each clock net, at either corner
 proc clock_net_slews {} {
     set found {}
@@ -92,10 +124,8 @@ proc buffer_register_clock_pins {limit cell} {
         set inst [$iterm getInst]
         lassign [$inst getLocation] x y
         incr count
-        insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin [$iterm getName]]] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-        puts [format "clock slew: %s at %.1f ps gets eco_clkbuf_%d" [$iterm getName] $slew $count]
+        add_buffer $cell ${::buffer_prefix}clkbuf_$count ${::buffer_prefix}clknet_$count [list $iterm] $x $y
+        puts [format "clock slew: %s at %.1f ps gets %sclkbuf_%d" [$iterm getName] $slew $::buffer_prefix $count]
     }
     puts "clock slew: $count register clock pins over $limit ps buffered"
 }
@@ -242,7 +272,6 @@ proc split_clock_wires {limit cell} {
             }
             incr repeaters
             lassign $point rx ry
-            set pins [lmap item $members { sta::find_pin [[lindex $item 0] getName] }]
             # the SRAMs' clock buffers are dont_touch against timing repair, which also bars the insertion
             set held {}
             foreach item $members {
@@ -252,11 +281,10 @@ proc split_clock_wires {limit cell} {
                     lappend held $inst
                 }
             }
-            insert_buffer -buffer_cell $cell -load_pins $pins \
-                -location [list [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}]] \
-                -buffer_name eco_clkrep_$repeaters -net_name eco_clkrep_net_$repeaters
+            add_buffer $cell ${::buffer_prefix}clkrep_$repeaters ${::buffer_prefix}clkrep_net_$repeaters \
+                [lmap item $members { lindex $item 0 }] $rx $ry
             foreach inst $held { $inst setDoNotTouch 1 }
-            puts [format "clock wire: %s: eco_clkrep_%d at (%.1f, %.1f) for %s" [$net getName] $repeaters \
+            puts [format "clock wire: %s: %sclkrep_%d at (%.1f, %.1f) for %s" [$net getName] $::buffer_prefix $repeaters \
                 [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}] [join $names {, }]]
             # a buffer of the group with a single load then stands midway between the repeater and its load
             foreach item $members {
@@ -266,7 +294,7 @@ proc split_clock_wires {limit cell} {
                 lassign [iterm_centre $load] lx ly
                 if {[move_clock_buffer $inst $rx $ry $lx $ly]} {
                     incr moved
-                    puts "clock wire: [$inst getName] moved midway between eco_clkrep_$repeaters and [$load getName]"
+                    puts "clock wire: [$inst getName] moved midway between ${::buffer_prefix}clkrep_$repeaters and [$load getName]"
                 }
             }
         }
@@ -287,8 +315,17 @@ proc buffer_short_hold_endpoints {} {
     }
     foreach pin $short_pins {
         if {![string match */* [get_full_name $pin]] || [get_property $pin slack_max] < 40} continue
-        insert_buffer -buffer_cell $hold_buffer -load_pins $pin
         incr hold_buffers
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        lassign [$inst getLocation] x y
+        if {$::odb_buffers} {
+            add_buffer $hold_buffer ${::buffer_prefix}holdbuf_$hold_buffers ${::buffer_prefix}holdnet_$hold_buffers \
+                [list $iterm] $x $y
+        } else {
+            # as before the database path existed: the resizer picks the place
+            insert_buffer -buffer_cell $hold_buffer -load_pins $pin
+        }
     }
     puts "hold: $hold_buffers $hold_buffer inserted before endpoints left short"
 }

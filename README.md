@@ -65,13 +65,13 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make floorplan` | floorplan with macros, pins, taps and power grid |
 | `make place` | scan insertion and placement |
 | `make cts` | scan-enable buffer tree, clock tree, SRAM clocks, clock-driver sizing, setup and hold repair |
-| `make grt` | global route, which stops on any overflow, and repair on the routed estimates |
+| `make grt` | global route, which stops on any overflow, and the clock network's slew repairs on its estimates (`5_0_clock`); then a second global route and repair on its estimates: data slew to 10% under the limit, setup, hold to 5 ps, threshold-voltage swaps |
 | `make route` | detailed route |
 | `make final` | fill, final database and DEF |
 | `make gds` | GDS streamed by KLayout |
 | `make image` | picture of the placed design |
 | `make image-final` | picture of the final routed design |
-| `make eco` | post-route repair on the extracted parasitics of the routed database, in the chain to `make final`: threshold-voltage swaps for setup, then the repairs that add and resize cells (clock-pin and data slew, setup, hold) with their incremental global route, the detailed route of that database in a session of its own, and the swaps again on its extraction |
+| `make eco` | post-route repair on the extracted parasitics of the routed database, in the chain to `make final`: threshold-voltage swaps for setup, then swaps for hold; where the database still misses a bar (setup or hold, a slew over 95% of its limit, a clock pin over 57 ps, a router violation), the repairs that add and resize cells (clock-pin and data slew, setup, hold) with their incremental global route and the detailed route of that database in a session of its own, else the routed database passes on unchanged; then the swaps again on its extraction |
 | `make views` | hand-off views from the final database: GDS, LEF abstract, netlists, SPEF, SDC per mode and corner, Liberty per corner; `scripts/check_views` reads them back |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
