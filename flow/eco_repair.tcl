@@ -50,19 +50,18 @@ proc report_eco {file} {
 read_extracted $build/5_3_eco.odb $build/5_3_eco.spef
 report_eco 5_4_extracted.rpt
 
-# hold by threshold-voltage swaps first, which keep every wire
-hold_swap_rounds 3 6.0
-
 # The repairs below add and move cells, and their route is a second full detailed route (flow/eco_route.tcl).
-# Where the first route, after the setup swaps of 5_3_eco and the hold swaps above, already meets every bar
-# that the repairs work to, the database passes on as it is and that route is not needed. The margins stand for
-# the sign-off's own extraction: data and clock pins within 95% of their slew limits.
-proc repairs_needed {} {
+# Where the first route, after the setup swaps of 5_3_eco and swaps for hold, already meets every bar that the
+# repairs work to, the database passes on as it is and that route is not needed. The margins stand for the
+# sign-off's own extraction: data and clock pins within 95% of their slew limits. The bars other than hold are
+# read first: where one of them is missed the repairs run anyway, with hold among them, and the swaps for hold
+# (about 17 kept a minute on route-7) would only delay them.
+proc repairs_needed {with_hold} {
     set reasons {}
     lassign [worst] setup hold_slow hold_fast
     if {$setup < 0} { lappend reasons [format "setup %.1f ps at SS" $setup] }
-    if {$hold_slow < 0} { lappend reasons [format "hold %.1f ps at SS" $hold_slow] }
-    if {$hold_fast < 0} { lappend reasons [format "hold %.1f ps at FF" $hold_fast] }
+    if {$with_hold && $hold_slow < 0} { lappend reasons [format "hold %.1f ps at SS" $hold_slow] }
+    if {$with_hold && $hold_fast < 0} { lappend reasons [format "hold %.1f ps at FF" $hold_fast] }
     if {[catch {
         set slack [sta::max_slew_check_slack]
         set limit [sta::max_slew_check_limit]
@@ -90,7 +89,12 @@ proc repairs_needed {} {
     }
     return $reasons
 }
-set reasons [repairs_needed]
+set reasons [repairs_needed 0]
+if {![llength $reasons]} {
+    # hold by threshold-voltage swaps, which keep every wire
+    hold_swap_rounds 3 6.0
+    set reasons [repairs_needed 1]
+}
 if {![llength $reasons]} {
     puts "repairs: none needed, the routed database passes on with its wires"
     set before [vt_share]

@@ -330,3 +330,30 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 
      - ``power.rst``
+   * - place-7
+     - placement from an empty ``build/`` with the stages to the clock tree as at commit ``cca4062`` (synthesis 5 min, floorplan 1 min, placement 15 min, 12 threads, machine otherwise idle)
+     - 0.6
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - ``eco.rst``
+   * - cts-10
+     - clock tree of place-7, 27 min; the same figures and cell count (123,983) as cts-9, with the SRAM buffers' one-move climb of commit ``0602341``
+     - -11.7
+     - -0.14
+     - 4.6
+     - 
+     - 
+     - 
+     - ``eco.rst``
+   * - grt-10
+     - global route of cts-10 with the clock network's slew repairs on its estimates (``5_0_clock``: 3 drivers upsized, 26 repeaters on 13 nets, 4 buffers moved, 3 register clock pins buffered, 8 min), then a second global route (no overflow, 951,140 um) and repair on its estimates: setup bounded (-55.9 ps), hold to 5 ps (483 buffers), 1,834 cells to SLVT in 5 rounds of swaps, 65 buffers before short hold endpoints; 30 min
+     - -32.8
+     - -0.40
+     - -1.2
+     - 0
+     - 
+     - 
+     - ``eco.rst``
