@@ -357,3 +357,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - 
      - ``eco.rst``
+   * - route-7
+     - detailed route of grt-10 (1 h 12 min, 38,233 violations to 0 in 8 iterations, peak 41.8 GB); swaps on its extraction (``5_3_eco``, 339 cells to SLVT) took setup from -41.6 ps to +0.1 ps; 38 data pins over 320 ps (worst 333.9 ps) and an SRAM clock net at 151.0 ps called for the repairs, which added 697 cells and read +0.1 ps, hold +6.0 ps at FF and that net at 85.3 ps on their estimates; their full route was running when this row was written
+     - +0.1
+     - 0.0
+     - -5.2
+     - 
+     - 0
+     - 
+     - ``eco.rst``

@@ -38,9 +38,9 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not built yet. The RTL changes for power are in and pass the locked bench, coverage and mutants; the clock-tree stage hangs each SRAM's gate on the tree. A build from an empty `build/` through the sign-off has not been run on them; a trial at commit `f5dd97e` reached global route at -49.6 ps of setup on the routed estimates (route-5: -35.3 ps), its first detailed route in 1 h 34 min, and -37.9 ps after the swaps on extracted parasitics, which the repairs took to -0.1 ps on their estimates (`runs/power.rst`, `runs/clock_tree.rst`).
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not signed off yet. The RTL changes for power are in and pass the locked bench, coverage and mutants; the clock-tree stage hangs each SRAM's gate on the tree. A build from an empty `build/` (route-7, commits `8327a7c` to `b963527`, 12 threads) reached the clock tree in 47 min with cts-9's figures, global route at -32.8 ps and -0.40 ns on the routed estimates (trial grt-9: -49.6 ps, -3.24 ns), its first detailed route in 1 h 12 min, and +0.1 ps of setup with hold -5.2 ps at FF after the swaps on its extraction; the repairs then added 697 cells and their full route was running when this was written, so route-7 has no final layout or sign-off in this repository (`runs/eco.rst`, `runs/runs.rst`). A trial at commit `f5dd97e` read 51.4 mW in the power check after its first detailed route (`runs/power.rst`).
 - Hold at FF passes by 1.41 ps only on route-5g, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); no routed layout has been through it yet.
-- The repairs' route stays a full route of every signal net: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). A build from an empty `build/` therefore holds two full detailed routes.
+- The repairs' route is a full route of every signal net where it runs: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). The repairs now pass the first route's database on unchanged where it meets every bar that they work to, and the global-route stage repairs toward those bars. On route-7 setup closed on the first route's extraction with swaps alone, but 38 data pins stood over 320 ps (worst 333.9 ps; the global-route stage repairs data pins to 288 ps on its estimates) and one SRAM clock net at 151 ps, so a build from an empty `build/` still held two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
 - Clock tree: the clock wire cuts run after detailed route; the clock-tree stage still moves the SRAM clock buffers up the tree without moving them in place. `clk` skew is 104.8 ps at SS on route-5g, the clock gates lead their registers by 87.7 ps on average (most 113.9 ps), and the SRAMs are clocked 38 to 107 ps ahead of the register mean. A shallower tree without the builder's latency balancing (`-no_insertion_delay`, half the levels, 100 buffers fewer) was tried on the clock-tree stage and left setup at -40.4 ps and 11.4 ns of negative slack where the stage's own tree had -26.4 ps and 1.5 ns, so the stage keeps its settings (`runs/clock_tree.rst`).
 - `scripts/check_floorplan` holds the placed database to the utilization band of 48 to 60% (55.5% on route-5g); on the final layout it prints the figure (60.2% with taps) and judges the other items there.
