@@ -171,23 +171,31 @@ The trial went on through the first detailed route (route-6: 1 h 34 min, 8 itera
    * - figure (mW)
      - route-5g, Release 1.1 release run
      - route-6 after the first route and swaps
+     - route-7 after the first route and swaps
    * - ``power_mw``
      - 81.7
      - 51.4
+     - 51.7
    * - ``macro_power_mw``
      - 42.9
+     - 20.0
      - 20.0
    * - ``clock_power_mw``
      - 
      - 8.8
+     - 9.0
    * - ``sequential_power_mw``
      - 
+     - 9.4
      - 9.4
    * - ``combinational_power_mw``
      - 
      - 13.2
+     - 13.3
 
-This layout is not final: the repairs, their full route and the hold swaps still follow, and they add about 700 cells. It is 14.6 mW under the goal of 66 mW, 30.3 mW (37%) under Release 1.1. The goal stays open in ``signoff/pending`` until a release run measures it.
+The third column is route-7, the build from an empty ``build/`` with the new global-route stages (``runs/eco.rst``): ``signoff run --only power`` on its ``5_3_eco``, through a copy of the configuration that names that database (power 4 of 4, 361 s, every one of the 431,005 pins annotated). Its clock tree carries the 26 repeaters of the clock repairs on the global route's estimates, and its clock network draws 0.2 mW more than route-6's.
+
+Neither layout is final: the repairs, their full route and the hold swaps still follow, and they add about 700 cells (697 on route-7). It is 14.6 mW under the goal of 66 mW, 30.3 mW (37%) under Release 1.1. The goal stays open in ``signoff/pending`` until a release run measures it.
 
 Checks on the changed RTL
 -------------------------

@@ -25,7 +25,7 @@ Figures come from the runs named; `runs/runs.rst` lists them. route-5g is the la
 | utilization | 54% of the L at RTL freeze | 53.97% at freeze; 55.5% of the L placed (with taps), 59.7% in the final layout (taps aside) | `runs/rtl_freeze.rst`, route-5g `scripts/check_floorplan` and `scripts/check_layout` |
 | SLVT share | at most 28% of instances | 15.0% (19,093 of 126,972) | route-5g, `scripts/check_layout` |
 | static IR drop | at most 2.4% per rail at workload power, 3% at 1.25 times | VDD 1.41% (9.87 mV) and VSS 1.92% (13.4 mV) at workload; 1.76% and 2.40% at 1.25 times (static drop is linear in current); estimates resting on the fixed SRAM powers, maps in `doc/images/ir_VDD.png` and `ir_VSS.png` | route-5g, sign-off run |
-| power | at most 66 mW on the workload (the project's goal for the next release, open in `signoff/pending`) | 81.7 mW on the workload at TT, of which 42.9 mW in the macros (route-5g); the RTL since commit `f5dd97e` clocks each SRAM through its own gate and feeds the statistics lanes from a gated copy, which takes 27.4 mW off a placement-free estimate (65.5 to 38.0 mW); the power check reads 51.4 mW on a trial of it after the first detailed route, not a final layout | route-5g, sign-off run; trial route-6, `runs/power.rst` |
+| power | at most 66 mW on the workload (the project's goal for the next release, open in `signoff/pending`) | 81.7 mW on the workload at TT, of which 42.9 mW in the macros (route-5g); the RTL since commit `f5dd97e` clocks each SRAM through its own gate and feeds the statistics lanes from a gated copy, which takes 27.4 mW off a placement-free estimate (65.5 to 38.0 mW); the power check reads 51.4 mW on a trial of it (route-6) and 51.7 mW on the build route-7 (macros 20.0, clock 9.0 mW), each after the first detailed route and swaps, not a final layout | route-5g, sign-off run; route-6 and route-7, `runs/power.rst` |
 | routing | signals M1 to M7, M8 and M9 power only; DRC and LVS clean | signals on M2 to M7, no router violation, no DRC violation of a judged rule, LVS passed | route-5g, sign-off run |
 
 RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps, and lists the changes made since, each with its reason.
