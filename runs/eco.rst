@@ -119,4 +119,6 @@ Route-7 is the first build through these stages, from an empty ``build/`` at 12 
 
 The first detailed route took 1 h 12 min (38,233, 5,656, 3,955, 93, 6, 4, 4 and 0 violations; peak 41.8 GB). On its extraction setup read -41.6 ps at SS and -0.42 ns in all, hold +2.2 ps at SS and -5.2 ps at FF; the swaps of ``5_3_eco`` took 339 cells to SLVT in 3 rounds and setup to +0.1 ps with no negative slack left. The repairs' route was still needed: 38 data pins stood over Liberty's 320 ps (worst 333.9 ps at ``_167638_/A1``; the global-route stage repairs every data pin over 288 ps on its estimates), and the SRAM clock drivers of banks 4 to 6 read 151.0 ps on ``delaynet_40_clk``, a net that the clock repairs had read under 55 ps on the first global route's estimates. The stage listed both (``repairs: needed for a pin at 104% of its slew limit; a clock pin at 151.0 ps``) and repaired as before: it added 697 cells, among them 411 hold buffers, 10 buffers for data slew and 2 clock repeaters on ``delaynet_40_clk``, and moved 5 SRAM clock buffers. On its estimates (extraction for the nets it left, placement for those it changed) it read +0.1 ps of setup at SS, hold +7.0 ps at SS and +6.0 ps at FF, and ``delaynet_40_clk`` still at 85.3 ps, the figure that route-6's repairs had left on the same net. Whether the full route and its extraction leave that net within 60 ps is not known: the route was running when this record was written. A read of ``5_4_eco_repair.odb`` places the net: its driver, the BUFx24 ``delaybuf_40_clk`` of the tree's delay chain, stands at (86.6, 45.1) um; its loads after the cut are ``delaybuf_41_clk`` beside it, the two new repeaters at (48.9, 81.3) and (78.4, 80.7) um, and the clock driver of statistics memory 1 at (110.8, 122.3) um, about 101 um of wire away. The cut moved that driver midway towards its gate instead of giving it a repeater, because the rule moves a lone buffer with a single load whenever the load is within 120 um of the net's driver. The SRAM clock drivers hang on the delay chain where the clock-tree stage's climb puts them, far from their macros, so such legs are long. A first form of the stage swapped flavors for hold before it read the other bars; it kept about 17 swaps a minute and was stopped after 5 minutes, and the stage now reads the other bars first.
 
-So on route-7 setup closed on the first route with swaps alone; hold at FF read -5.2 ps, on which the swaps for hold did not run, since the other two bars were missed; and the data slew and one SRAM clock net missed their bars: the global route's estimates read those slews at least 16% and 2.7 times lower than the extraction did. Until the estimates or the margins cover that, a build from an empty ``build/`` still holds two full detailed routes.
+Two probes read the two worst data nets at SS, one on ``5_3_eco`` with its extraction and one on ``5_1_grt`` routed again globally with the stage's settings. Both nets are placement buffers' high-fanout nets: ``net16390`` (a BUFx6f, ``place16390``, with 82 loads) and ``net15177`` (a BUFx10, ``place15177``, with 78 loads). On ``net16390`` the global route's estimate gave 15.8 fF of wire and 191.1 ps at ``_136428_/A``; the extraction gave 14.3 fF and 331.5 ps. On ``net15177`` the estimate gave 19.6 fF and 243.0 ps at ``_167638_/A1``; the extraction gave 18.2 fF and 313.0 ps (333.9 ps in the stage's report, with both corners loaded). The wire capacitance agrees within 10%, and the slew does not: the difference lies in the wire resistance that the estimate gives these long, branching nets. That is a cause to confirm on more nets, not a finding of the whole design.
+
+So on route-7 setup closed on the first route with swaps alone; hold at FF read -5.2 ps, on which the swaps for hold did not run, since the other two bars were missed; and the data slew and one SRAM clock net missed their bars: the global route's estimates read those slews up to 1.7 and 2.7 times lower than the extraction did. Until the estimates or the margins cover that, a build from an empty ``build/`` still holds two full detailed routes.
