@@ -115,7 +115,7 @@ A build from an empty ``build/`` held two full detailed routes: the first from t
 
 Two faults of this OpenROAD showed on the way. After ``estimate_parasitics`` (placement or global route), ``insert_buffer`` stops with EST-0104 (inconsistent parasitics state); a probe on the placed database and three on ``4_cts`` found it at the first insertion, with the estimates made again or the parasitics source set to placement before it. The stages that estimate (``5_0_clock``, ``5_1_grt``) therefore make their buffers in the database (``add_buffer`` in ``flow/repairs.tcl``); after such edits the resizer stopped with the same error for the rest of the session, so the clock repairs have their own session and the swaps and the buffers for short hold endpoints come last in the global-route stage. ``sta::max_fanout_violation_count`` crashed (signal 11) until ``report_check_types`` had set up the limit checkers, which the decision now runs first.
 
-Route-7 is the first build through these stages, from an empty ``build/`` at 12 threads with the machine otherwise idle (``runs/runs.rst``: place-7, cts-10, grt-10). Placement and the clock tree took 15 and 27 min, where the trials place-6 and cts-9 had taken 30 and 62 min beside other runs; cts-10 gave cts-9's figures and cell count exactly. On the first global route's estimates, before any repair, setup read -73.3 ps at SS (-24.9 ns in all) and hold -13.5 ps at FF, against -11.7 ps and +4.6 ps on the clock tree's placement estimates. The clock repairs added 26 repeaters on 13 trunk nets (the ``clk`` port's net among them, at 129 ps) and buffered 3 register clock pins. In the global-route stage the bounded setup repair ended at -55.9 ps; the swaps on the failing paths then took 1,834 cells to SLVT in 5 rounds and read -5.3 ps in the session, and after legalization and the incremental route the stage's own report read -32.8 ps, -0.40 ns and hold -1.2 ps at FF (grt-9: -49.6 ps, -3.24 ns).
+Route-7 is the first build through these stages, from an empty ``build/`` at 12 threads with the machine otherwise idle (``runs/runs.rst``: place-7, cts-10, grt-10). Placement and the clock tree took 15 and 27 min, where the trials place-6 and cts-9 had taken 30 and 62 min beside other runs; cts-10 gave cts-9's figures and cell count exactly. On the first global route's estimates, before any repair, setup read -73.3 ps at SS (-24.9 ns in all) and hold -13.5 ps at FF, against -11.7 ps and +4.6 ps on the clock tree's placement estimates. The clock repairs added 26 repeaters on 13 trunk nets (the ``clk`` port's net among them, at 129 ps) and buffered 3 register clock pins. In the global-route stage the bounded setup repair ended at -55.9 ps; the swaps on the failing paths then took 1,834 cells to SLVT in 5 rounds and read -5.3 ps in the session, and after legalization and the incremental route the stage's own report read -32.8 ps, -0.40 ns and hold -1.2 ps at FF (grt-9: -49.6 ps, -3.24 ns). A probe beside the build ran the setup repair without its bound on ``5_0_clock``, routed again with the stage's settings, at 4 threads: it stood at -36.0 ps after 590 iterations (48 min) and was stopped to keep memory for the detailed route. The swaps, not more repair, gave this stage most of its gain.
 
 The first detailed route took 1 h 12 min (38,233, 5,656, 3,955, 93, 6, 4, 4 and 0 violations; peak 41.8 GB). On its extraction setup read -41.6 ps at SS and -0.42 ns in all, hold +2.2 ps at SS and -5.2 ps at FF; the swaps of ``5_3_eco`` took 339 cells to SLVT in 3 rounds and setup to +0.1 ps with no negative slack left. The repairs' route was still needed: 38 data pins stood over Liberty's 320 ps (worst 333.9 ps at ``_167638_/A1``; the global-route stage repairs every data pin over 288 ps on its estimates), and the SRAM clock drivers of banks 4 to 6 read 151.0 ps on ``delaynet_40_clk``, a net that the clock repairs had read under 55 ps on the first global route's estimates. The stage listed both (``repairs: needed for a pin at 104% of its slew limit; a clock pin at 151.0 ps``) and repaired as before: it added 697 cells, among them 411 hold buffers, 10 buffers for data slew and 2 clock repeaters on ``delaynet_40_clk``, and moved 5 SRAM clock buffers. On its estimates (extraction for the nets it left, placement for those it changed) it read +0.1 ps of setup at SS, hold +7.0 ps at SS and +6.0 ps at FF, and ``delaynet_40_clk`` still at 85.3 ps, the figure that route-6's repairs had left on the same net. Whether the full route and its extraction leave that net within 60 ps is not known: the route was running when this record was written. A read of ``5_4_eco_repair.odb`` places the net: its driver, the BUFx24 ``delaybuf_40_clk`` of the tree's delay chain, stands at (86.6, 45.1) um; its loads after the cut are ``delaybuf_41_clk`` beside it, the two new repeaters at (48.9, 81.3) and (78.4, 80.7) um, and the clock driver of statistics memory 1 at (110.8, 122.3) um, about 101 um of wire away. The cut moved that driver midway towards its gate instead of giving it a repeater, because the rule moves a lone buffer with a single load whenever the load is within 120 um of the net's driver. The SRAM clock drivers hang on the delay chain where the clock-tree stage's climb puts them, far from their macros, so such legs are long. A first form of the stage swapped flavors for hold before it read the other bars; it kept about 17 swaps a minute and was stopped after 5 minutes, and the stage now reads the other bars first.
 
