@@ -53,7 +53,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
 - The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
-- CI takes about 33 min against an aim of 20: `.ci/run` in a clean clone of commit `f53a61e` with an empty HOME passed 6 of 6 in 1,961 s, the sign-off of sources (250 s) beside synthesis and placement (1,804 s), with a trial's global route running beside it for its last 10 min (Release 1.1's landing: 34 min, the two one after the other). Global placement alone, timing and routability driven, takes about 24 min of the flow at 12 threads, so CI cannot reach 20 min while it runs the flow's own placement.
+- CI takes about 23 min against an aim of 20: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
 
 ## Building
 
