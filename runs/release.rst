@@ -1,7 +1,80 @@
 Releases
 ========
 
-Release 1.1 (route-5g) is the current release. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+Release 1.1 (route-5g) is the current release. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+
+Release 1.2 candidate (route-8)
+-------------------------------
+
+route-8 is the build of commit ``6574572`` from an empty ``build/``: one run of ``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=14`` in a clean clone of that commit, with nothing carried over from an earlier build, at 12 threads in every stage (``FLOW_THREADS``). CI (``.ci/run`` in a second clean clone, at nice 10) ran beside its synthesis, placement and clock tree. Its figures were written to ``runs/signoff.csv`` by that run. It is not a release. Its sign-off failed one check, the ``clk`` port skew (below), and a release run (``RELEASE=1``) reads ``runs/signoff.csv`` in its record check, which held Release 1.1's figures, so a release from an empty ``build/`` needs a sign-off run with ``RECORD=1`` of the same layout first; the two flags cannot be combined in one run. The run was made in a clone outside the work tree, where the sign-off finds no lock to compare (lock N/A); ``signoff run --only lock`` passes in the checkout.
+
+Stage times
+~~~~~~~~~~~
+
+Times from the run's log, each from the line where ``make`` found the stage's inputs changed to the next such line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis (``1_synth``)
+     - 5 min
+     - 
+   * - floorplan (``2_floorplan``)
+     - 1 min
+     - 
+   * - placement (``3_place``)
+     - 16 min
+     - +0.6 ps, 109,947 cells (place-7's figures)
+   * - clock tree (``4_cts``)
+     - 26 min
+     - -11.7 ps, hold +4.6 ps at FF, 123,983 cells (cts-10's)
+   * - clock repairs on the first global route (``5_0_clock``)
+     - 4.5 min
+     - 3 drivers upsized, 26 repeaters on 13 nets, 4 buffers moved, 3 register clock pins buffered
+   * - global route and repair (``5_1_grt``)
+     - 31 min
+     - -32.8 ps, -0.40 ns, hold -1.2 ps at FF, 124,944 cells (grt-10's)
+   * - detailed route (``5_2_route``)
+     - 1 h 20 min
+     - 38,233, 5,656, 3,955, 93, 6, 4, 4 and 0 violations (route-7's)
+   * - swaps on its extraction (``5_3_eco``)
+     - 3 min
+     - -41.6 to +0.1 ps; hold +2.2 ps at SS, -5.2 ps at FF
+   * - repairs (``5_4_eco_repair``)
+     - 6 min
+     - needed (a data pin at 104% of its slew limit, a clock pin at 151.0 ps): 697 cells added, 13 resized; +0.1 ps, hold +6.0 ps at FF, 16 pins over 95% of the slew limit and ``delaynet_40_clk`` at 85.3 ps on its estimates
+   * - the repairs' full route (``5_5_eco_route``)
+     - 1 h 19 min
+     - 38,282, 5,490, 3,960, 122, 3 and 0 violations; peak 40.6 GB
+   * - swaps on its extraction (``5_6_eco``)
+     - 3 min
+     - +0.2 ps; hold +7.2 ps at SS, +1.4 ps at FF
+   * - swaps for hold (``5_7_eco_hold``)
+     - 5.5 min
+     - 89 swaps: hold +5.8 ps at FF, setup +0.2 ps, on the flow's extraction; 125,641 cells
+   * - fill, final database and GDS
+     - 1.5 min
+     - 
+   * - whole, to the GDS
+     - 4 h 21 min
+     - 
+
+Every stage to the repairs repeated route-7's figures and cell counts (``runs/eco.rst``), so the flow repeats from an empty ``build/`` at a fixed thread count.
+
+Sign-off
+~~~~~~~~
+
+The sign-off started at 21:24 after the GDS. Every group that had ended when this record was written passed except ``clocks``: lock N/A (no lock beside the clone), size, structure, bench 16/16, design, crossings, coverage, equiv, placement, lvs, gatesim 24/24, mutants, grid, macros, power, drc, parasitics, electrical 13/13, slack 36/36 (setup and hold in both modes at every corner), corners, rtl, ir, exceptions, constrained and sdc. ``clocks`` failed 2 of 16 items, the ``clk`` port skew:
+
+- ``port_skew/func/SS/clk``: 72.8 ps against at most 47.15 ps (5% of the period); the latest port register, ``u_sample_input.pred_count[1]``, at 394.4 ps against a mean of 321.6 ps; 54 of 2,704 port registers over.
+- ``port_skew/func/TT/clk``: 54.5 ps; 30 of 2,704 over.
+
+Release 1.1 met this with 43.2 ps at SS. Which change moved these registers is not traced yet. Candidates, each from this run's own log: the clock-tree stage of Release 1.2 (gated copies for the statistics lanes, SRAM gates on the tree), the 3 register clock pins that ``5_0_clock`` buffered and the 26 repeaters on 13 trunk nets it added, and the clock repairs of ``5_4_eco_repair``. The row stands in ``signoff/pending``.
+
+The power check's instance table (``power/instances.tsv``) sums to 38.8 mW at TT on the workload, 6.97 mW of it the macros' Liberty power; with the 13.0 mW of fixed SRAM powers of the limits that is 51.8 mW against the goal of at most 66 mW (Release 1.1: 81.7 mW).
 
 Release 1.1 (route-5g)
 ----------------------

@@ -366,3 +366,39 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 
      - ``eco.rst``
+   * - place-8
+     - placement of the build from an empty ``build/`` at commit ``6574572`` in a clean clone (``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=14``, 12 threads; synthesis 5 min, floorplan 1 min, placement 16 min, with CI running beside it); the same figures and cell count as place-7
+     - 0.6
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - cts-11
+     - clock tree of place-8, 26 min; cts-10's figures and cell count (123,983) exactly
+     - -11.7
+     - -0.14
+     - 4.6
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - grt-11
+     - ``5_0_clock`` (4.5 min, the same repairs as grt-10) and the global-route stage (31 min) of cts-11; grt-10's figures and cell count (124,944) exactly
+     - -32.8
+     - -0.40
+     - -1.2
+     - 0
+     - 
+     - 
+     - ``release.rst``
+   * - route-8
+     - detailed route of grt-11 (1 h 20 min, route-7's violation counts to 0), ``5_3_eco`` and ``5_4_eco_repair`` with route-7's figures (697 cells added), the repairs' full route (1 h 19 min, 38,282 violations to 0, peak 40.6 GB), swaps (+0.2 ps, hold +1.4 ps at FF) and 89 hold swaps (hold +5.8 ps at FF on the flow's extraction), 125,641 cells; GDS 4 h 21 min after the start; sign-off run (``RECORD=1``): every group passed but ``clocks``, on the ``clk`` port skew (72.8 ps at SS against 47.15 ps); power 51.8 mW
+     - +0.2
+     - 0.0
+     - +5.8
+     - 
+     - 0
+     - 
+     - ``release.rst``
