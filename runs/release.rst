@@ -72,7 +72,7 @@ The sign-off started at 21:24 after the GDS. Every group that had ended when thi
 - ``port_skew/func/SS/clk``: 72.8 ps against at most 47.15 ps (5% of the period); the latest port register, ``u_sample_input.pred_count[1]``, at 394.4 ps against a mean of 321.6 ps; 54 of 2,704 port registers over.
 - ``port_skew/func/TT/clk``: 54.5 ps; 30 of 2,704 over.
 
-Release 1.1 met this with 43.2 ps at SS. Which change moved these registers is not traced yet. Candidates, each from this run's own log: the clock-tree stage of Release 1.2 (gated copies for the statistics lanes, SRAM gates on the tree), the 3 register clock pins that ``5_0_clock`` buffered and the 26 repeaters on 13 trunk nets it added, and the clock repairs of ``5_4_eco_repair``. The row stands in ``signoff/pending``.
+Release 1.1 met this with 43.2 ps at SS. A probe on the final database with the sign-off's SS parasitics (``report_checks -path_delay min -format full_clock_expanded`` to ``u_sample_input.pred_count[1]``, the latest register, read only for that register) shows its clock path: the port, the delay chain ``delaybuf_35_clk`` to ``delaybuf_42_clk``, the register tree ``clkbuf_regs_0_clk``, ``clkbuf_0_clk_regs``, ``clkbuf_1_0_0_clk_regs``, ``clkbuf_3_1_0_clk_regs``, then ``grt_clkrep_15``, a repeater that ``5_0_clock`` cut into the trunk net on the first global route's estimates (24.0 ps of cell delay and 3.0 ps of wire), then the leaf ``clkbuf_leaf_24_clk_regs`` with 19 loads; the register's clock pin arrives at 421.8 ps in that report. So the repeaters of ``5_0_clock``, added without regard to the branches beside them, put the registers below them about 27 ps later than the tree built them. That is the likely cause for this register; whether it explains all 54 was not read. Release 1.1 cut clock wires only after detailed route, on other nets. The fix belongs in the clock repairs (a repeater only where the branch has port-skew room, or a larger driver instead), and needs a new build. The row stands in ``signoff/pending``.
 
 The power check's instance table (``power/instances.tsv``) sums to 38.8 mW at TT on the workload, 6.97 mW of it the macros' Liberty power; with the 13.0 mW of fixed SRAM powers of the limits that is 51.8 mW against the goal of at most 66 mW (Release 1.1: 81.7 mW).
 
