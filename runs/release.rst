@@ -6,7 +6,7 @@ Release 1.1 (route-5g) is the current release. route-8, the Release 1.2 candidat
 Release 1.2 candidate (route-8)
 -------------------------------
 
-route-8 is the build of commit ``6574572`` from an empty ``build/``: one run of ``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=14`` in a clean clone of that commit, with nothing carried over from an earlier build, at 12 threads in every stage (``FLOW_THREADS``). CI (``.ci/run`` in a second clean clone, at nice 10) ran beside its synthesis, placement and clock tree. Its figures were written to ``runs/signoff.csv`` by that run. It is not a release. Its sign-off failed one check, the ``clk`` port skew (below), and a release run (``RELEASE=1``) reads ``runs/signoff.csv`` in its record check, which held Release 1.1's figures, so a release from an empty ``build/`` needs a sign-off run with ``RECORD=1`` of the same layout first; the two flags cannot be combined in one run. The run was made in a clone outside the work tree, where the sign-off finds no lock to compare (lock N/A); ``signoff run --only lock`` passes in the checkout.
+route-8 is the build of commit ``6574572`` from an empty ``build/``: one run of ``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=14`` in a clean clone of that commit, with nothing carried over from an earlier build, at 12 threads in every stage (``FLOW_THREADS``). CI (``.ci/run`` in a second clean clone, at nice 10) ran beside its synthesis, placement and clock tree. That run wrote its figures to the clone's ``runs/signoff.csv``; they are not committed, since this layout is not to be released, and ``runs/signoff.csv`` keeps route-5g's. It is not a release. Its sign-off failed one check, the ``clk`` port skew (below), and a release run (``RELEASE=1``) reads ``runs/signoff.csv`` in its record check, which held Release 1.1's figures, so a release from an empty ``build/`` needs a sign-off run with ``RECORD=1`` of the same layout first; the two flags cannot be combined in one run. The run was made in a clone outside the work tree, where the sign-off finds no lock to compare (lock N/A); ``signoff run --only lock`` passes in the checkout.
 
 Stage times
 ~~~~~~~~~~~
