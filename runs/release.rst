@@ -67,14 +67,14 @@ Every stage to the repairs repeated route-7's figures and cell counts (``runs/ec
 Sign-off
 ~~~~~~~~
 
-The sign-off started at 21:24 after the GDS. Every group that had ended when this record was written passed except ``clocks``: lock N/A (no lock beside the clone), size, structure, bench 16/16, design, crossings, coverage, equiv, placement, lvs, gatesim 24/24, mutants, grid, macros, power, drc, parasitics, electrical 13/13, slack 36/36 (setup and hold in both modes at every corner), corners, rtl, ir, exceptions, constrained and sdc. ``clocks`` failed 2 of 16 items, the ``clk`` port skew:
+The sign-off started at 21:24 after the GDS and ended ``SIGNOFF FAIL arno_sda (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`` (record N/A: 16 figures written, not compared). Its figures: power 51.80 mW on the workload, setup slack +0.163 ps and hold slack +5.78 ps (the worst of every corner and mode), cell area 17,358 um2, 749,790 um of wire, 109,849 cells after synthesis. Every group passed except ``clocks``: lock N/A (no lock beside the clone), size, structure, bench 16/16, design, crossings, coverage, equiv, placement, lvs, gatesim 24/24, mutants, grid, macros, power, drc, parasitics, electrical 13/13, slack 36/36 (setup and hold in both modes at every corner), corners, rtl, ir, exceptions, constrained and sdc. ``clocks`` failed 2 of 16 items, the ``clk`` port skew:
 
 - ``port_skew/func/SS/clk``: 72.8 ps against at most 47.15 ps (5% of the period); the latest port register, ``u_sample_input.pred_count[1]``, at 394.4 ps against a mean of 321.6 ps; 54 of 2,704 port registers over.
 - ``port_skew/func/TT/clk``: 54.5 ps; 30 of 2,704 over.
 
 Release 1.1 met this with 43.2 ps at SS. A probe on the final database with the sign-off's SS parasitics (``report_checks -path_delay min -format full_clock_expanded`` to ``u_sample_input.pred_count[1]``, the latest register, read only for that register) shows its clock path: the port, the delay chain ``delaybuf_35_clk`` to ``delaybuf_42_clk``, the register tree ``clkbuf_regs_0_clk``, ``clkbuf_0_clk_regs``, ``clkbuf_1_0_0_clk_regs``, ``clkbuf_3_1_0_clk_regs``, then ``grt_clkrep_15``, a repeater that ``5_0_clock`` cut into the trunk net on the first global route's estimates (24.0 ps of cell delay and 3.0 ps of wire), then the leaf ``clkbuf_leaf_24_clk_regs`` with 19 loads; the register's clock pin arrives at 421.8 ps in that report. So the repeaters of ``5_0_clock``, added without regard to the branches beside them, put the registers below them about 27 ps later than the tree built them. That is the likely cause for this register; whether it explains all 54 was not read. Release 1.1 cut clock wires only after detailed route, on other nets. The fix belongs in the clock repairs (a repeater only where the branch has port-skew room, or a larger driver instead), and needs a new build. The row stands in ``signoff/pending``.
 
-The power check's instance table (``power/instances.tsv``) sums to 38.8 mW at TT on the workload, 6.97 mW of it the macros' Liberty power; with the 13.0 mW of fixed SRAM powers of the limits that is 51.8 mW against the goal of at most 66 mW (Release 1.1: 81.7 mW).
+goals passed 4 of 4, power among them: 51.80 mW against at most 66 mW (Release 1.1: 81.7 mW). The power check's instance table (``power/instances.tsv``) sums to 38.8 mW, 6.97 mW of it the macros' Liberty power, and the 13.0 mW of fixed SRAM powers of the limits come on top. Hold at +5.78 ps meets the aim of 5 ps that Release 1.1 missed (+1.41 ps). The project's own checks that follow the sign-off (clock tree, shift coverage, IR maps, bump currents) were still running when this record was written; their results are not recorded here.
 
 Release 1.1 (route-5g)
 ----------------------

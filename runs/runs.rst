@@ -394,7 +394,7 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - ``release.rst``
    * - route-8
-     - detailed route of grt-11 (1 h 20 min, route-7's violation counts to 0), ``5_3_eco`` and ``5_4_eco_repair`` with route-7's figures (697 cells added), the repairs' full route (1 h 19 min, 38,282 violations to 0, peak 40.6 GB), swaps (+0.2 ps, hold +1.4 ps at FF) and 89 hold swaps (hold +5.8 ps at FF on the flow's extraction), 125,641 cells; GDS 4 h 21 min after the start; sign-off run (``RECORD=1``): every group passed but ``clocks``, on the ``clk`` port skew (72.8 ps at SS against 47.15 ps); power 51.8 mW
+     - detailed route of grt-11 (1 h 20 min, route-7's violation counts to 0), ``5_3_eco`` and ``5_4_eco_repair`` with route-7's figures (697 cells added), the repairs' full route (1 h 19 min, 38,282 violations to 0, peak 40.6 GB), swaps (+0.2 ps, hold +1.4 ps at FF) and 89 hold swaps (hold +5.8 ps at FF on the flow's extraction), 125,641 cells; GDS 4 h 21 min after the start; sign-off run (``RECORD=1``): SIGNOFF FAIL, 26 groups passed, ``clocks`` failed on the ``clk`` port skew (72.8 ps at SS against 47.15 ps); setup +0.163 ps, hold +5.78 ps, power 51.80 mW
      - +0.2
      - 0.0
      - +5.8
