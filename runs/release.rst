@@ -74,7 +74,7 @@ The sign-off started at 21:24 after the GDS and ended ``SIGNOFF FAIL arno_sda (n
 
 Release 1.1 met this with 43.2 ps at SS. A probe on the final database with the sign-off's SS parasitics (``report_checks -path_delay min -format full_clock_expanded`` to ``u_sample_input.pred_count[1]``, the latest register, read only for that register) shows its clock path: the port, the delay chain ``delaybuf_35_clk`` to ``delaybuf_42_clk``, the register tree ``clkbuf_regs_0_clk``, ``clkbuf_0_clk_regs``, ``clkbuf_1_0_0_clk_regs``, ``clkbuf_3_1_0_clk_regs``, then ``grt_clkrep_15``, a repeater that ``5_0_clock`` cut into the trunk net on the first global route's estimates (24.0 ps of cell delay and 3.0 ps of wire), then the leaf ``clkbuf_leaf_24_clk_regs`` with 19 loads; the register's clock pin arrives at 421.8 ps in that report. So the repeaters of ``5_0_clock``, added without regard to the branches beside them, put the registers below them about 27 ps later than the tree built them. That is the likely cause for this register; whether it explains all 54 was not read. Release 1.1 cut clock wires only after detailed route, on other nets. The fix belongs in the clock repairs (a repeater only where the branch has port-skew room, or a larger driver instead), and needs a new build. The row stands in ``signoff/pending``.
 
-goals passed 4 of 4, power among them: 51.80 mW against at most 66 mW (Release 1.1: 81.7 mW). The power check's instance table (``power/instances.tsv``) sums to 38.8 mW, 6.97 mW of it the macros' Liberty power, and the 13.0 mW of fixed SRAM powers of the limits come on top. Hold at +5.78 ps meets the aim of 5 ps that Release 1.1 missed (+1.41 ps). The project's own checks that follow the sign-off (clock tree, shift coverage, IR maps, bump currents) were still running when this record was written; their results are not recorded here.
+goals passed 4 of 4, power among them: 51.80 mW against at most 66 mW (Release 1.1: 81.7 mW). The power check's instance table (``power/instances.tsv``) sums to 38.8 mW, 6.97 mW of it the macros' Liberty power, and the 13.0 mW of fixed SRAM powers of the limits come on top. Hold at +5.78 ps meets the aim of 5 ps that Release 1.1 missed (+1.41 ps). The project's own checks in the same run: scan shift, four-state reset, layout (SLVT 16.5%, 59.6% of the L) and floorplan (14/14) passed. The fault cases of the own checks passed 5 of 6: ``slvt_swap`` could not build its bad database, since its script tried to change the master of the dont-touch buffer ``scan_en_delay_0`` (ODB-0368), so that case is a miss of the test and stays listed until its script leaves dont-touch cells alone. ``scripts/check_clock_tree`` failed 6 of 12: one pin over 60 ps in both modes at every corner, ``sram_clkdrv_u_stats_memory_slot_1__u_ram/A`` on ``delaynet_40_clk`` (64.8 ps at SS, 62.3 ps at TT; the repairs had read 85.3 ps on their estimates); ``clk`` latency 269.7 to 396.7 ps at SS (mean 321.6 ps, Release 1.1: 355.9 ps) with 127.0 ps of skew (Release 1.1: 104.8 ps). Shift coverage, the IR maps and the bump currents were still running when this record was written and are not recorded.
 
 Release 1.1 (route-5g)
 ----------------------

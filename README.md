@@ -38,7 +38,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not signed off. route-8, one `make signoff RECORD=1` from an empty `build/` in a clean clone of commit `6574572`, reached the GDS in 4 h 21 min (synthesis 5 min, placement 16, clock tree 26, global-route stages 36, detailed route 1 h 20, repairs 9, the repairs' full route 1 h 19, swaps and hold 9; every stage to the repairs repeated route-7's figures exactly). Its sign-off ended `SIGNOFF FAIL arno_sda: 26 passed; failed: clocks`: setup (+0.163 ps) and hold (+5.78 ps, meeting the aim of 5 ps) in both modes at every corner, data slew, IR, DRC, LVS and the power goal (51.80 mW on the workload against 66 mW) passed; `clocks` failed on the `clk` port skew, 72.8 ps at SS and 54.5 ps at TT against 47.15 ps (54 of 2,704 port registers over at SS; Release 1.1: 43.2 ps). On the latest register's clock path a repeater that `5_0_clock` cut into a trunk net on the first global route's estimates (`grt_clkrep_15`) adds about 27 ps; whether that explains all 54 registers was not read. The row stands in `signoff/pending` (`runs/release.rst`). The flow's own extraction read hold +5.8 ps at FF after `5_7_eco_hold`.
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not signed off. route-8, one `make signoff RECORD=1` from an empty `build/` in a clean clone of commit `6574572`, reached the GDS in 4 h 21 min (synthesis 5 min, placement 16, clock tree 26, global-route stages 36, detailed route 1 h 20, repairs 9, the repairs' full route 1 h 19, swaps and hold 9; every stage to the repairs repeated route-7's figures exactly). Its sign-off ended `SIGNOFF FAIL arno_sda: 26 passed; failed: clocks`: setup (+0.163 ps) and hold (+5.78 ps, meeting the aim of 5 ps) in both modes at every corner, data slew, IR, DRC, LVS and the power goal (51.80 mW on the workload against 66 mW) passed; `clocks` failed on the `clk` port skew, 72.8 ps at SS and 54.5 ps at TT against 47.15 ps (54 of 2,704 port registers over at SS; Release 1.1: 43.2 ps). On the latest register's clock path a repeater that `5_0_clock` cut into a trunk net on the first global route's estimates (`grt_clkrep_15`) adds about 27 ps; whether that explains all 54 registers was not read. The row stands in `signoff/pending` (`runs/release.rst`). Own checks in that run: scan shift, four-state, layout (SLVT 16.5%) and floorplan passed; `scripts/check_clock_tree` failed on one SRAM clock driver's input at 64.8 ps at SS (`delaynet_40_clk`), with `clk` latency 269.7 to 396.7 ps and 127.0 ps of skew at SS; the fault case `slvt_swap` of `tests/run_check_faults` could not build its bad database (it tries to resize a dont-touch buffer), a miss of that test.
 - Hold at FF: route-8's sign-off read +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); no routed layout has been through it yet.
 - The repairs' route is a full route of every signal net where it runs: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). The repairs now pass the first route's database on unchanged where it meets every bar that they work to, and the global-route stage repairs toward those bars. On route-7 setup closed on the first route's extraction with swaps alone, but 38 data pins stood over 320 ps (worst 333.9 ps; the global-route stage repairs data pins to 288 ps on its estimates) and one SRAM clock net at 151 ps, so a build from an empty `build/` still held two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
