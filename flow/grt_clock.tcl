@@ -1,12 +1,111 @@
-# global route of the clock tree's database, then the clock network's slew repairs on the routed estimates,
+# global route of the clock tree's database, then the clock network's balance and slew repairs on the routed estimates,
 # as after detailed route: drivers sized up, long trunk wires cut, register clock pins over the limit buffered
 # (flow/repairs.tcl). After these edits the resizer stops with EST-0104 (inconsistent parasitics state) for the
 # rest of the session, so the repairs that follow run in the global-route stage, on a route of their own.
+# First the ungated register tree's root is hung again on the delay chain where its registers' mean latency
+# best matches that of the gated registers (balance_register_tree below).
 source flow/kit.tcl
 source flow/vt_share.tcl
 source flow/reports.tcl
 source flow/supplies.tcl
 source flow/repairs.tcl
+# The tree builder puts the ungated registers on a tree of their own (root clkbuf_regs_0_CLOCK) behind a chain of
+# delay buffers (delaybuf_N_CLOCK), which it sizes on placement estimates to match the clock gates and gated
+# subtrees of the other branch. On route-8 the chain came out long: on the first global route's estimates the
+# ungated registers' mean latency at SS stood 44.8 ps above that of the gated ones, and at sign-off (SS
+# extraction) 43.7 ps above over all 737 of them, which put the ungated registers at the ports up to 72.8 ps
+# from the port registers' mean against a limit of 47.15 ps (runs/release.rst). The chain is not rebuilt: the
+# root's input moves to the chain net, at or above its present one, whose late arrival at SS minus the present
+# one's best cancels the difference of the two means. The SRAM clock drivers that hang on the chain stay where
+# they are. Every register clock pin is read through buffers, inverters and clock gates from the clock's port.
+proc clock_register_pins {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set mterm [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && $mterm eq "CLK"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(DFF|SDF)} $master] && $mterm eq "CLK"} {
+                lappend pins [sta::find_pin [$iterm getName]]
+            }
+        }
+    }
+    return $pins
+}
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+proc balance_register_tree {clock} {
+    set block [ord::get_db_block]
+    set root [$block findInst clkbuf_regs_0_$clock]
+    if {$root eq "NULL"} { error "balance: no register tree root clkbuf_regs_0_$clock" }
+    set port_net [[$block findBTerm $clock] getNet]
+    set all [clock_register_pins $port_net]
+    set ungated [clock_register_pins [[$root findITerm Y] getNet]]
+    set names {}
+    foreach pin $ungated { dict set names [get_full_name $pin] 1 }
+    set gated {}
+    foreach pin $all {
+        if {![dict exists $names [get_full_name $pin]]} { lappend gated $pin }
+    }
+    if {![llength $ungated] || ![llength $gated]} { error "balance: no registers on one side of $clock's tree" }
+    set difference [expr {[mean_latency $ungated] - [mean_latency $gated]}]
+    # the chain above the root's input, net by net, while each net is driven by a delay buffer
+    set input [$root findITerm A]
+    set present [$input getNet]
+    set here [sta::find_pin [$input getName]]
+    set present_arrival [get_property $here arrival_max_rise]
+    set best $present
+    set best_left $difference
+    set net $present
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+        set net [[$driver findITerm A] getNet]
+        # the arrival at the driver's input stands for a load hung on this net near the chain
+        set arrival [get_property [sta::find_pin [[$driver findITerm A] getName]] arrival_max_rise]
+        set left [expr {$difference + $arrival - $present_arrival}]
+        puts [format "balance: %s at %.1f ps would leave %+.1f ps" [$net getName] $arrival $left]
+        if {abs($left) < abs($best_left)} {
+            set best $net
+            set best_left $left
+        }
+    }
+    puts [format "balance: %d ungated and %d gated register clock pins of %s; ungated mean %+.1f ps from gated at SS"         [llength $ungated] [llength $gated] $clock $difference]
+    if {$best eq $present} {
+        puts "balance: [$root getName] stays on [$present getName]"
+        return
+    }
+    $input disconnect
+    $input connect $best
+    puts [format "balance: [$root getName] moved from %s to %s, %+.1f ps expected to remain"         [$present getName] [$best getName] $best_left]
+}
+
+proc balance_register_tree_read {clock} {
+    set block [ord::get_db_block]
+    set root [$block findInst clkbuf_regs_0_$clock]
+    set all [clock_register_pins [[$block findBTerm $clock] getNet]]
+    set ungated [clock_register_pins [[$root findITerm Y] getNet]]
+    set names {}
+    foreach pin $ungated { dict set names [get_full_name $pin] 1 }
+    set gated {}
+    foreach pin $all {
+        if {![dict exists $names [get_full_name $pin]]} { lappend gated $pin }
+    }
+    puts [format "balance: after the stage, ungated mean %+.1f ps from gated at SS" \
+        [expr {[mean_latency $ungated] - [mean_latency $gated]}]]
+}
+
 load_stage $build/4_cts.odb {slow fast} 1
 set reports $build/reports
 file mkdir $reports
@@ -19,17 +118,45 @@ estimate_parasitics -global_routing
 report_stage 5_0_routed.rpt
 report_stage_paths 5_0
 
-# buffers made in the database, named apart from those of the repairs after detailed route
-set ::odb_buffers 1
-set ::buffer_prefix grt_
+# the register tree balanced first, so that the repairs see the load that the move puts on the chain
 global_route -start_incremental
-repair_clock_slew 55
-split_clock_wires 55 BUFx12f_ASAP7_75t_L
-buffer_register_clock_pins 55 BUFx4_ASAP7_75t_L
+balance_register_tree clk
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Buffers made in the database, named apart from those of the repairs after detailed route. The repairs read
+# the nets again on the incremental route's estimates and go round again while a clock pin is over the limit,
+# three rounds at most: on route-8 the clock drivers of cost banks 4 to 6 and statistics memory 1, hung on
+# delaynet_40_clk 75 to 150 um from the delay chain, read under 55 ps on the first route's estimates, 192 ps
+# once the stage's incremental route had run, and 151 ps on the extraction after detailed route, where only the
+# repairs after detailed route caught them.
+set ::odb_buffers 1
+set prefixes {grt_ grt2_ grt3_}
+foreach prefix $prefixes {
+    set over 0
+    foreach entry [clock_net_slews] {
+        if {[lindex $entry 1] > 55} { incr over }
+    }
+    puts "clock repairs, round $prefix: $over clock nets with a pin over 55 ps"
+    if {$over == 0} break
+    set ::buffer_prefix $prefix
+    global_route -start_incremental
+    repair_clock_slew 55
+    split_clock_wires 55 BUFx12f_ASAP7_75t_L
+    buffer_register_clock_pins 55 BUFx4_ASAP7_75t_L
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 check_placement -verbose
 connect_supplies
 save_stage 5_0_clock
 estimate_parasitics -global_routing
 report_stage 5_0_clock.rpt
+# the balance read again on the saved tree's estimates, with the clock nets over the slew limit
+balance_register_tree_read clk
+foreach entry [clock_net_slews] {
+    lassign $entry net worst
+    if {$worst > 55} { puts [format "clock slew: after the stage %s %.1f ps" [$net getName] $worst] }
+}

@@ -1,5 +1,6 @@
 # bad input for scripts/check_layout: a copy of the database with plain cells swapped to their SLVT twins
-# until SLVT makes up 40% of the counted cells (the limit is 28%)
+# until SLVT makes up 40% of the counted cells (the limit is 28%); dont-touch instances (the scan-enable delay
+# buffers, the SRAM clock buffers) are left, since the database refuses a new master for them (ODB-0368)
 # env: CASE_IN database to damage, CASE_OUT where the damaged copy goes
 read_db $::env(CASE_IN)
 set db [ord::get_db]
@@ -13,6 +14,7 @@ set target [expr {int(0.40 * [llength $cells])}]
 foreach cell $cells {
     if {$slvt >= $target} break
     lassign $cell inst name
+    if {[$inst isDoNotTouch]} continue
     if {![regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem]} continue
     set twin [$db findMaster ${stem}SL]
     if {$twin eq "NULL"} continue
