@@ -1,8 +1,8 @@
-# global route of the clock tree's database, then the clock network's balance and slew repairs on the routed estimates,
+# global route of the clock tree's database, then the clock network's slew repairs and balance on the routed estimates,
 # as after detailed route: drivers sized up, long trunk wires cut, register clock pins over the limit buffered
 # (flow/repairs.tcl). After these edits the resizer stops with EST-0104 (inconsistent parasitics state) for the
 # rest of the session, so the repairs that follow run in the global-route stage, on a route of their own.
-# First the ungated register tree's root is hung again on the delay chain where its registers' mean latency
+# Last, the ungated register tree's root is hung again on the delay chain where its registers' mean latency
 # best matches that of the gated registers (balance_register_tree below).
 source flow/kit.tcl
 source flow/vt_share.tcl
@@ -118,13 +118,6 @@ estimate_parasitics -global_routing
 report_stage 5_0_routed.rpt
 report_stage_paths 5_0
 
-# the register tree balanced first, so that the repairs see the load that the move puts on the chain
-global_route -start_incremental
-balance_register_tree clk
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # Buffers made in the database, named apart from those of the repairs after detailed route. The repairs read
 # the nets again on the incremental route's estimates and go round again while a clock pin is over the limit,
 # three rounds at most: on route-8 the clock drivers of cost banks 4 to 6 and statistics memory 1, hung on
@@ -149,6 +142,13 @@ foreach prefix $prefixes {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+# The register tree is balanced last, on the repaired tree: a first form balanced it before the repairs, and
+# the second round's repeater on the clock port's net, in front of the gated branch only, then left the ungated
+# registers 25.5 ps early. The load that the move puts on a chain net is not repaired again here.
+global_route -start_incremental
+balance_register_tree clk
+detailed_placement
+global_route -end_incremental
 check_placement -verbose
 connect_supplies
 save_stage 5_0_clock
