@@ -15,8 +15,9 @@ source flow/repairs.tcl
 # ungated registers' mean latency at SS stood 44.8 ps above that of the gated ones, and at sign-off (SS
 # extraction) 43.7 ps above over all 737 of them, which put the ungated registers at the ports up to 72.8 ps
 # from the port registers' mean against a limit of 47.15 ps (runs/release.rst). The chain is not rebuilt: the
-# root's input moves to the chain net, at or above its present one, whose late arrival at SS minus the present
-# one's best cancels the difference of the two means. The SRAM clock drivers that hang on the chain stay where
+# root's input moves to the chain net, at or above its present one, where the registers at the ports stand
+# nearest their mean at SS, their late arrivals on the stage's estimates with the ungated ones shifted by the
+# chain net's arrival minus the present one's. The SRAM clock drivers that hang on the chain stay where
 # they are. Every register clock pin is read through buffers, inverters and clock gates from the clock's port.
 proc clock_register_pins {net} {
     set pins {}
@@ -45,6 +46,38 @@ proc mean_latency {pins} {
     foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
     expr {$sum / [llength $pins]}
 }
+# the clock pins of the registers on port paths: endpoints of paths from the data inputs, startpoints of paths
+# to the outputs (the scan, test and reset inputs left out), among the given pins
+proc port_register_pins {pins} {
+    set names {}
+    foreach pin $pins { dict set names [get_full_name $pin] $pin }
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_|test_mode|rst_n|cfg_rst_n)} [get_name $port]]} { lappend inputs $port }
+    }
+    set found {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[$pin instance] ne "NULL"} { dict set found [get_full_name [$pin instance]]/CLK 1 }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
+        set pin [get_property $path startpoint]
+        if {[$pin instance] ne "NULL"} { dict set found [get_full_name [$pin instance]]/CLK 1 }
+    }
+    set port_pins {}
+    foreach name [dict keys $found] {
+        if {[dict exists $names $name]} { lappend port_pins [dict get $names $name] }
+    }
+    return $port_pins
+}
+# the largest distance of a latency from the mean, with the ungated ones shifted
+proc port_spread {gated ungated shift} {
+    set all [concat $gated [lmap t $ungated { expr {$t + $shift} }]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+    set worst 0.0
+    foreach t $all { set worst [expr {max($worst, abs($t - $mean))}] }
+    return $worst
+}
 proc balance_register_tree {clock} {
     set block [ord::get_db_block]
     set root [$block findInst clkbuf_regs_0_$clock]
@@ -60,37 +93,47 @@ proc balance_register_tree {clock} {
     }
     if {![llength $ungated] || ![llength $gated]} { error "balance: no registers on one side of $clock's tree" }
     set difference [expr {[mean_latency $ungated] - [mean_latency $gated]}]
-    # the chain above the root's input, net by net, while each net is driven by a delay buffer
+    set port_gated {}
+    set port_ungated {}
+    foreach pin [port_register_pins $all] {
+        set t [get_property $pin arrival_max_rise]
+        if {[dict exists $names [get_full_name $pin]]} { lappend port_ungated $t } else { lappend port_gated $t }
+    }
+    if {![llength $port_ungated] || ![llength $port_gated]} { error "balance: no port registers on one side of $clock's tree" }
+    puts [format "balance: %d ungated and %d gated register clock pins of %s, %d and %d of them at ports; ungated mean %+.1f ps from gated at SS" \
+        [llength $ungated] [llength $gated] $clock [llength $port_ungated] [llength $port_gated] $difference]
+    # the chain above the root's input, net by net, while each net is driven by a delay buffer; the tap kept is
+    # the one that puts the port registers nearest their mean, the bar of the sign-off's port skew
     set input [$root findITerm A]
     set present [$input getNet]
-    set here [sta::find_pin [$input getName]]
-    set present_arrival [get_property $here arrival_max_rise]
+    set present_arrival [get_property [sta::find_pin [$input getName]] arrival_max_rise]
     set best $present
-    set best_left $difference
+    set best_spread [port_spread $port_gated $port_ungated 0.0]
+    puts [format "balance: %s (present): port registers within %.1f ps of their mean" [$present getName] $best_spread]
     set net $present
     while {1} {
         set driver [net_driver $net]
         if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
         set net [[$driver findITerm A] getNet]
         # the arrival at the driver's input stands for a load hung on this net near the chain
-        set arrival [get_property [sta::find_pin [[$driver findITerm A] getName]] arrival_max_rise]
-        set left [expr {$difference + $arrival - $present_arrival}]
-        puts [format "balance: %s at %.1f ps would leave %+.1f ps" [$net getName] $arrival $left]
-        if {abs($left) < abs($best_left)} {
+        set shift [expr {[get_property [sta::find_pin [[$driver findITerm A] getName]] arrival_max_rise] - $present_arrival}]
+        set spread [port_spread $port_gated $port_ungated $shift]
+        puts [format "balance: %s, %+.1f ps: port registers within %.1f ps of their mean, ungated mean %+.1f ps from gated" \
+            [$net getName] $shift $spread [expr {$difference + $shift}]]
+        if {$spread < $best_spread} {
             set best $net
-            set best_left $left
+            set best_spread $spread
         }
     }
-    puts [format "balance: %d ungated and %d gated register clock pins of %s; ungated mean %+.1f ps from gated at SS"         [llength $ungated] [llength $gated] $clock $difference]
     if {$best eq $present} {
         puts "balance: [$root getName] stays on [$present getName]"
         return
     }
     $input disconnect
     $input connect $best
-    puts [format "balance: [$root getName] moved from %s to %s, %+.1f ps expected to remain"         [$present getName] [$best getName] $best_left]
+    puts [format "balance: [$root getName] moved from %s to %s, port registers expected within %.1f ps of their mean" \
+        [$present getName] [$best getName] $best_spread]
 }
-
 proc balance_register_tree_read {clock} {
     set block [ord::get_db_block]
     set root [$block findInst clkbuf_regs_0_$clock]
@@ -102,8 +145,14 @@ proc balance_register_tree_read {clock} {
     foreach pin $all {
         if {![dict exists $names [get_full_name $pin]]} { lappend gated $pin }
     }
-    puts [format "balance: after the stage, ungated mean %+.1f ps from gated at SS" \
-        [expr {[mean_latency $ungated] - [mean_latency $gated]}]]
+    set port_gated {}
+    set port_ungated {}
+    foreach pin [port_register_pins $all] {
+        set t [get_property $pin arrival_max_rise]
+        if {[dict exists $names [get_full_name $pin]]} { lappend port_ungated $t } else { lappend port_gated $t }
+    }
+    puts [format "balance: after the stage, ungated mean %+.1f ps from gated at SS; port registers within %.1f ps of their mean" \
+        [expr {[mean_latency $ungated] - [mean_latency $gated]}] [port_spread $port_gated $port_ungated 0.0]]
 }
 
 load_stage $build/4_cts.odb {slow fast} 1
@@ -144,7 +193,10 @@ foreach prefix $prefixes {
 }
 # The register tree is balanced last, on the repaired tree: a first form balanced it before the repairs, and
 # the second round's repeater on the clock port's net, in front of the gated branch only, then left the ungated
-# registers 25.5 ps early. The load that the move puts on a chain net is not repaired again here.
+# registers 25.5 ps early. A second form matched the mean latency of all ungated registers to the gated ones'
+# and left the tree as it was at +13.3 ps; but the ungated registers at the ports sit later than the ungated
+# mean (route-8: +50.3 ps against +36.5 ps on these estimates), so the tap is now chosen on the port registers.
+# The load that the move puts on a chain net is not repaired again here.
 global_route -start_incremental
 balance_register_tree clk
 detailed_placement
