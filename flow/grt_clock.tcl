@@ -15,10 +15,10 @@ source flow/repairs.tcl
 # ungated registers' mean latency at SS stood 44.8 ps above that of the gated ones, and at sign-off (SS
 # extraction) 43.7 ps above over all 737 of them, which put the ungated registers at the ports up to 72.8 ps
 # from the port registers' mean against a limit of 47.15 ps (runs/release.rst). The chain is not rebuilt: the
-# root's input moves to the chain net, at or above its present one, where the registers at the ports stand
-# nearest their mean at SS, their late arrivals on the stage's estimates with the ungated ones shifted by the
-# chain net's arrival minus the present one's. The SRAM clock drivers that hang on the chain stay where
-# they are. Every register clock pin is read through buffers, inverters and clock gates from the clock's port.
+# root's input moves to the chain net, at or above its present one, straight or through a buffer, where the
+# registers at the ports stand nearest their mean at SS on the stage's estimates. The SRAM clock drivers that
+# hang on the chain stay where they are. Every register clock pin is read through buffers, inverters and clock
+# gates from the clock's port.
 proc clock_register_pins {net} {
     set pins {}
     set nets [list $net]
@@ -41,9 +41,6 @@ proc clock_register_pins {net} {
     }
     return $pins
 }
-proc mean_latency {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
     expr {$sum / [llength $pins]}
 }
 # the clock pins of the registers on port paths: endpoints of paths from the data inputs, startpoints of paths
@@ -70,89 +67,108 @@ proc port_register_pins {pins} {
     }
     return $port_pins
 }
-# the largest distance of a latency from the mean, with the ungated ones shifted
-proc port_spread {gated ungated shift} {
-    set all [concat $gated [lmap t $ungated { expr {$t + $shift} }]]
+# the largest distance of a latency from the mean
+proc port_spread {pins} {
+    set all [lmap pin $pins { get_property $pin arrival_max_rise }]
     set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
     set worst 0.0
     foreach t $all { set worst [expr {max($worst, abs($t - $mean))}] }
     return $worst
 }
+# the root's input on the chain net, straight or through a buffer of its own; returns the buffer or ""
+proc hang_root {root net via} {
+    set block [ord::get_db_block]
+    set input [$root findITerm A]
+    $input disconnect
+    if {!$via} {
+        $input connect $net
+        return ""
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] grt_balbuf]
+    set buffered [odb::dbNet_create $block grt_balnet]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $input connect $buffered
+    lassign [$root getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+proc unhang_root {root net buffer} {
+    set input [$root findITerm A]
+    $input disconnect
+    if {$buffer ne ""} {
+        set buffered [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffered
+    }
+    $input connect $net
+}
+proc try_root {root net via pins} {
+    global_route -start_incremental
+    set buffer [hang_root $root $net $via]
+    if {$via} { detailed_placement }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    list [port_spread $pins] $buffer
+}
+# Each tap tried in turn: the present net, and the two chain nets above it, straight and through a buffer of
+# its own (a BUFx12f beside the root, about half a chain stage), each read on the incremental route's
+# estimates; the one that puts the port registers nearest their mean, the bar of the sign-off's port skew, is
+# kept.
 proc balance_register_tree {clock} {
     set block [ord::get_db_block]
     set root [$block findInst clkbuf_regs_0_$clock]
     if {$root eq "NULL"} { error "balance: no register tree root clkbuf_regs_0_$clock" }
-    set port_net [[$block findBTerm $clock] getNet]
-    set all [clock_register_pins $port_net]
+    set all [clock_register_pins [[$block findBTerm $clock] getNet]]
     set ungated [clock_register_pins [[$root findITerm Y] getNet]]
+    set pins [port_register_pins $all]
     set names {}
     foreach pin $ungated { dict set names [get_full_name $pin] 1 }
-    set gated {}
-    foreach pin $all {
-        if {![dict exists $names [get_full_name $pin]]} { lappend gated $pin }
-    }
-    if {![llength $ungated] || ![llength $gated]} { error "balance: no registers on one side of $clock's tree" }
-    set difference [expr {[mean_latency $ungated] - [mean_latency $gated]}]
-    set port_gated {}
-    set port_ungated {}
-    foreach pin [port_register_pins $all] {
-        set t [get_property $pin arrival_max_rise]
-        if {[dict exists $names [get_full_name $pin]]} { lappend port_ungated $t } else { lappend port_gated $t }
-    }
-    if {![llength $port_ungated] || ![llength $port_gated]} { error "balance: no port registers on one side of $clock's tree" }
-    puts [format "balance: %d ungated and %d gated register clock pins of %s, %d and %d of them at ports; ungated mean %+.1f ps from gated at SS" \
-        [llength $ungated] [llength $gated] $clock [llength $port_ungated] [llength $port_gated] $difference]
-    # the chain above the root's input, net by net, while each net is driven by a delay buffer; the tap kept is
-    # the one that puts the port registers nearest their mean, the bar of the sign-off's port skew
-    set input [$root findITerm A]
-    set present [$input getNet]
-    set present_arrival [get_property [sta::find_pin [$input getName]] arrival_max_rise]
-    set best $present
-    set best_spread [port_spread $port_gated $port_ungated 0.0]
-    puts [format "balance: %s (present): port registers within %.1f ps of their mean" [$present getName] $best_spread]
+    set at_ungated 0
+    foreach pin $pins { if {[dict exists $names [get_full_name $pin]]} { incr at_ungated } }
+    if {$at_ungated == 0 || $at_ungated == [llength $pins]} { error "balance: no port registers on one side of $clock's tree" }
+    set present [[$root findITerm A] getNet]
+    set best [list [port_spread $pins] [$present getName] 0]
+    puts [format "balance: %d register clock pins of %s, %d at ports, %d of these ungated; on %s port registers within %.1f ps of their mean" \
+        [llength $all] $clock [llength $pins] $at_ungated [$present getName] [lindex $best 0]]
+    set nets {}
     set net $present
-    while {1} {
+    foreach step {1 2} {
         set driver [net_driver $net]
         if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
         set net [[$driver findITerm A] getNet]
-        # the arrival at the driver's input stands for a load hung on this net near the chain
-        set shift [expr {[get_property [sta::find_pin [[$driver findITerm A] getName]] arrival_max_rise] - $present_arrival}]
-        set spread [port_spread $port_gated $port_ungated $shift]
-        puts [format "balance: %s, %+.1f ps: port registers within %.1f ps of their mean, ungated mean %+.1f ps from gated" \
-            [$net getName] $shift $spread [expr {$difference + $shift}]]
-        if {$spread < $best_spread} {
-            set best $net
-            set best_spread $spread
-        }
+        lappend nets $net
     }
-    if {$best eq $present} {
+    foreach entry [concat [list [list $present 1]] [lmap net $nets { list $net 1 }] [lmap net $nets { list $net 0 }]] {
+        lassign $entry net via
+        lassign [try_root $root $net $via $pins] spread buffer
+        puts [format "balance: on %s%s port registers within %.1f ps of their mean" [$net getName] \
+            [expr {$via ? " through a buffer" : ""}] $spread]
+        if {$spread < [lindex $best 0]} { set best [list $spread [$net getName] $via] }
+        global_route -start_incremental
+        unhang_root $root $present $buffer
+        global_route -end_incremental
+    }
+    lassign $best spread name via
+    if {$name eq [$present getName] && !$via} {
         puts "balance: [$root getName] stays on [$present getName]"
         return
     }
-    $input disconnect
-    $input connect $best
-    puts [format "balance: [$root getName] moved from %s to %s, port registers expected within %.1f ps of their mean" \
-        [$present getName] [$best getName] $best_spread]
+    global_route -start_incremental
+    hang_root $root [$block findNet $name] $via
+    if {$via} { detailed_placement }
+    global_route -end_incremental
+    puts [format "balance: [$root getName] hung on %s%s, port registers expected within %.1f ps of their mean" \
+        $name [expr {$via ? " through grt_balbuf" : ""}] $spread]
 }
+
 proc balance_register_tree_read {clock} {
     set block [ord::get_db_block]
-    set root [$block findInst clkbuf_regs_0_$clock]
     set all [clock_register_pins [[$block findBTerm $clock] getNet]]
-    set ungated [clock_register_pins [[$root findITerm Y] getNet]]
-    set names {}
-    foreach pin $ungated { dict set names [get_full_name $pin] 1 }
-    set gated {}
-    foreach pin $all {
-        if {![dict exists $names [get_full_name $pin]]} { lappend gated $pin }
-    }
-    set port_gated {}
-    set port_ungated {}
-    foreach pin [port_register_pins $all] {
-        set t [get_property $pin arrival_max_rise]
-        if {[dict exists $names [get_full_name $pin]]} { lappend port_ungated $t } else { lappend port_gated $t }
-    }
-    puts [format "balance: after the stage, ungated mean %+.1f ps from gated at SS; port registers within %.1f ps of their mean" \
-        [expr {[mean_latency $ungated] - [mean_latency $gated]}] [port_spread $port_gated $port_ungated 0.0]]
+    puts [format "balance: after the stage, port registers within %.1f ps of their mean at SS" \
+        [port_spread [port_register_pins $all]]]
 }
 
 load_stage $build/4_cts.odb {slow fast} 1
@@ -197,10 +213,7 @@ foreach prefix $prefixes {
 # and left the tree as it was at +13.3 ps; but the ungated registers at the ports sit later than the ungated
 # mean (route-8: +50.3 ps against +36.5 ps on these estimates), so the tap is now chosen on the port registers.
 # The load that the move puts on a chain net is not repaired again here.
-global_route -start_incremental
 balance_register_tree clk
-detailed_placement
-global_route -end_incremental
 check_placement -verbose
 connect_supplies
 save_stage 5_0_clock
