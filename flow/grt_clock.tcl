@@ -41,8 +41,6 @@ proc clock_register_pins {net} {
     }
     return $pins
 }
-    expr {$sum / [llength $pins]}
-}
 # the clock pins of the registers on port paths: endpoints of paths from the data inputs, startpoints of paths
 # to the outputs (the scan, test and reset inputs left out), among the given pins
 proc port_register_pins {pins} {
