@@ -1,7 +1,48 @@
 Releases
 ========
 
-Release 1.1 (route-5g) is the current release. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+Release 1.1 (route-5g) is the current release. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+
+Release 1.2 candidate (route-9)
+-------------------------------
+
+route-9 is the build of commit ``54eb1f9``: one run of ``make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=14`` in the checkout, at 12 threads in every stage. Synthesis, floorplan, placement and the clock tree are route-8's (place-8 and cts-11), found up to date by their content stamps, since nothing they read changed; every stage from ``5_0_clock`` on was rebuilt, because that stage's script changed. It is not a release, since the stages before ``5_0_clock`` were carried over from route-8's build at commit ``6574572``.
+
+What changed from route-8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe on route-8's final database with the sign-off's SS parasitics read the late arrival of every ``clk`` register clock pin and walked each up its clock tree (an OpenROAD script run by hand, not committed). The 737 registers behind ``clkbuf_regs_0_clk``, the tree that the builder makes for ungated registers behind its delay chain ``delaybuf_35_clk`` to ``delaybuf_42_clk``, stood 43.7 ps above the mean of the 13,209 gated ones on average (+3.7 to +76.1 ps); the gated ones spread -55.7 to +46.3 ps about the mean. 57 of those ungated registers sit on port paths, and they are the late ones of the port skew: all 43 port registers more than 47.15 ps after the mean in that probe's measure were ungated, 24 of them under ``grt_clkrep_15``, 9 under ``grt_clkrep_18`` and 7 under ``grt_clkrep_17``. The repeaters of ``5_0_clock`` added about 5 ps on average to that side; the chain's length, set by the tree builder on placement estimates, was the main cause. The same read on the first global route's estimates of ``5_0_clock`` gave +44.8 ps for the ungated port registers before the repairs and +50.3 ps after.
+
+``5_0_clock`` now:
+
+- goes round its clock repairs while a clock pin reads over 55 ps on the incremental route's estimates, three rounds at most. On route-8 the SRAM clock drivers on ``delaynet_40_clk`` read under 55 ps on the first route's estimates and 192 ps once the stage's incremental route had run; only the repairs after detailed route caught them (151 ps on the extraction).
+- then tries the register tree's root on the present chain net and on the two above it, straight and through a buffer of its own, each on the incremental route's estimates, and keeps the one that puts the port registers nearest their mean at SS.
+
+Two forms of the balance were tried first on this build and stopped at the stage: one balanced before the repairs, after which the second round's repeater on the clock port's net, in front of the gated branch only, left the ungated registers 25.5 ps early; one matched the mean of all ungated registers to the gated ones' and kept the tree as it was at +13.3 ps, where the port registers stood within 40.9 ps of their mean on the estimates, set by gated ones.
+
+Stage times
+~~~~~~~~~~~
+
+Times from the run's log (``make`` started at 00:40:38).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to clock tree
+     - 0
+     - route-8's (cts-11: -11.7 ps, 123,983 cells), up to date
+   * - clock repairs and balance on the first global route (``5_0_clock``)
+     - 9 min
+     - three rounds of repairs: 3 drivers upsized, 30 repeaters on 17 nets, 11 buffers moved, 5 register clock pins buffered; the register tree's root hung on ``delaynet_41_clk`` through ``grt_balbuf`` (port registers within 40.6 ps of their mean on the estimates; 40.9 ps as it stood, 41.5 ps straight on ``delaynet_41_clk``); -85.2 ps, hold -16.1 ps at FF; ``delaynet_40_clk`` still at 96.6 ps after the stage
+   * - global route and repair (``5_1_grt``)
+     - 32 min
+     - -10.4 ps, -0.04 ns, hold -0.9 ps at FF, 124,746 cells (route-8: -32.8 ps, -0.40 ns)
+   * - detailed route (``5_2_route``)
+     - running
+     - 38,097 and 5,333 violations after the first two iterations (33 and 34 min)
 
 Release 1.2 candidate (route-8)
 -------------------------------

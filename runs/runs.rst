@@ -402,3 +402,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 
      - ``release.rst``
+   * - grt-12
+     - ``5_0_clock`` of cts-11 with three rounds of clock repairs and the register tree's root hung on ``delaynet_41_clk`` through a buffer (port registers within 40.6 ps of their mean on the estimates), 9 min, and the global-route stage, 32 min; 124,746 cells (commit ``54eb1f9``)
+     - -10.4
+     - -0.04
+     - -0.9
+     - 0
+     - 
+     - 
+     - ``release.rst``
