@@ -41,8 +41,17 @@ Times from the run's log (``make`` started at 00:40:38).
      - 32 min
      - -10.4 ps, -0.04 ns, hold -0.9 ps at FF, 124,746 cells (route-8: -32.8 ps, -0.40 ns)
    * - detailed route (``5_2_route``)
+     - 1 h 43 min
+     - 38,097 and 5,333 violations after the first two iterations (33 and 34 min), then down to 0
+   * - swaps on its extraction (``5_3_eco``)
+     - 3.5 min
+     - -13.2 to +0.2 ps, no negative slack left; hold -2.2 ps at SS, -7.9 ps at FF
+   * - repairs (``5_4_eco_repair``)
+     - 6 min
+     - needed (a data pin at 107% of its slew limit, 42 pins over 95%; a clock pin at 74.4 ps, ``sram_clkdrv_u_stats_memory_slot_1__u_ram/A`` on ``delaynet_40_clk``, moved midway to its gate once more); +0.2 ps, hold +6.0 ps at FF, 20 pins over 95% of the slew limit and that pin at 74.4 ps on its estimates
+   * - the repairs' full route (``5_5_eco_route``)
      - running
-     - 38,097 and 5,333 violations after the first two iterations (33 and 34 min)
+     - 
 
 Release 1.2 candidate (route-8)
 -------------------------------
