@@ -50,8 +50,27 @@ Times from the run's log (``make`` started at 00:40:38).
      - 6 min
      - needed (a data pin at 107% of its slew limit, 42 pins over 95%; a clock pin at 74.4 ps, ``sram_clkdrv_u_stats_memory_slot_1__u_ram/A`` on ``delaynet_40_clk``, moved midway to its gate once more); +0.2 ps, hold +6.0 ps at FF, 20 pins over 95% of the slew limit and that pin at 74.4 ps on its estimates
    * - the repairs' full route (``5_5_eco_route``)
-     - running
+     - 1 h 42 min
+     - 37,967, 5,342, 4,041, 115 and down to 0 violations; peak 40.9 GB
+   * - swaps on its extraction (``5_6_eco``)
+     - 4 min
+     - -1.2 to +0.8 ps; hold +10.1 ps at SS, +3.7 ps at FF
+   * - swaps for hold (``5_7_eco_hold``)
+     - 9.5 min
+     - 127 swaps in 3 rounds: hold +5.4 ps at FF, +12.1 ps at SS, setup +0.8 ps, on the flow's extraction; 125,424 cells
+   * - fill, final database and GDS
+     - 2 min
      - 
+   * - from ``5_0_clock`` to the GDS
+     - 4 h 30 min
+     - 
+
+The two detailed routes took 1 h 43 min and 1 h 42 min, against 1 h 20 min and 1 h 19 min on route-8 with the same threads and violation profile; nothing else was started beside them.
+
+Sign-off
+~~~~~~~~
+
+The sign-off started at 05:10 after the GDS, in the checkout at commit ``9a24285``, with ``signoff/pending`` empty.
 
 Release 1.2 candidate (route-8)
 -------------------------------

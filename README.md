@@ -2,9 +2,9 @@
 
 Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder core. It takes 8x8 original blocks and their motion candidates from motion estimation, keeps the cheapest candidate of each 8x8 by its Hadamard cost, reduces each 8x8 to a statistics word, and walks each 128x128 CTU's split tree depth first to choose its quad, binary and ternary splits. The chosen tree leaves on a 64-bit stream to mode decision. The block is one flat hardened level, `arno_sda`, in ASAP7 at 1.06 GHz, with two statistics SRAMs and eight cost banks in an L-shaped outline.
 
-![Routed design at W = 268.974 um (route-8): the cost banks stand in two rows along the west arm's edges, the statistics memories in its east part](doc/images/layout.png)
+![Routed design at W = 268.974 um (route-9): the cost banks stand in two rows along the west arm's edges, the statistics memories in its east part](doc/images/layout.png)
 
-The picture shows the final routed database of route-8, the Release 1.2 candidate built from an empty `build/` at commit `6574572` (the picture stage of `make image-final`, run by hand on that database), with its signal layers. The target table below is still route-5g's, Release 1.1, except where route-8 is named.
+The picture shows the final routed database of route-9, the Release 1.2 candidate rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. The target table below is still route-5g's, Release 1.1, except where route-8 is named.
 
 ## Targets and results
 
