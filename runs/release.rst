@@ -1,7 +1,7 @@
 Releases
 ========
 
-Release 1.1 (route-5g) is the current release. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+Release 1.1 (route-5g) is the current release. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
 
 Release 1.2 candidate (route-9)
 -------------------------------
@@ -70,7 +70,11 @@ The two detailed routes took 1 h 43 min and 1 h 42 min, against 1 h 20 min and 1
 Sign-off
 ~~~~~~~~
 
-The sign-off started at 05:10 after the GDS, in the checkout at commit ``9a24285``, with ``signoff/pending`` empty.
+The sign-off started at 05:10 after the GDS, in the checkout at commit ``9a24285``, with ``signoff/pending`` empty, and ended at 06:17: ``SIGNOFF PASS arno_sda: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` (record N/A: the run wrote its figures to ``runs/signoff.csv``, committed with this record). Every group passed: lock 3/3, size, structure, bench 16/16, design, placement, grid, crossings, coverage, equiv, gatesim 24/24, lvs, mutants, macros, parasitics, electrical 13/13, slack 36/36 (setup and hold in both modes at every corner), corners, drc, power, rtl, ir, clocks 16/16, constrained, sdc, routing and goals 4/4. Group times (s): routing 4,028, clocks, constrained and sdc about 3,496, ir 1,230, rtl 1,079, power 991, drc 946, macros 807, mutants 687.
+
+Its figures: ``clk`` port skew 45.8 ps against 47.15 ps (route-8: 72.8 ps), power 51.77 mW on the workload against at most 66 mW (Release 1.1: 81.7 mW; clock network 9.05 mW, macros 19.97 mW), setup slack +0.772 ps and hold slack +5.438 ps (the worst of every corner and mode; the aim of 5 ps at FF met), ``clk`` latency 346.9 ps and skew 84.7 ps, worst clock-pin slew 47.3 ps, cell area 17,341 um2, 749,385 um of wire, 109,849 cells after synthesis.
+
+This run is the record that a release run of the same layout compares with. It is not itself a release: its stages before ``5_0_clock`` were built at commit ``6574572`` and carried over by their stamps, and a release is one ``make signoff RELEASE=1`` from an empty ``build/``. The flow repeats from empty at its fixed thread count (route-8 repeated route-7 stage by stage), so such a run at this commit is expected to rebuild this layout and meet the record; that run has not been made.
 
 Release 1.2 candidate (route-8)
 -------------------------------

@@ -411,3 +411,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - 
      - ``release.rst``
+   * - route-9
+     - detailed route of grt-12 (1 h 43 min to 0 violations), swaps (+0.2 ps), repairs (needed: data slew at 107%, an SRAM clock pin at 74.4 ps), their full route (1 h 42 min to 0, peak 40.9 GB), swaps (+0.8 ps) and 127 hold swaps, 125,424 cells; sign-off run (``RECORD=1``, commit ``9a24285``): SIGNOFF PASS, 28 groups; port skew 45.8 ps against 47.15 ps, setup +0.772 ps, hold +5.438 ps, power 51.77 mW
+     - +0.8
+     - 0.0
+     - +5.4
+     - 
+     - 0
+     - 
+     - ``release.rst``
