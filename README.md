@@ -4,7 +4,7 @@ Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder co
 
 ![Routed design at W = 268.974 um (route-9): the cost banks stand in two rows along the west arm's edges, the statistics memories in its east part](doc/images/layout.png)
 
-The picture shows the final routed database of route-9, the Release 1.2 candidate rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. The target table below is still route-5g's, Release 1.1, except where route-8 is named.
+The picture shows the final routed database of route-9, the Release 1.2 candidate rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. The target table below is still route-5g's, Release 1.1, except where route-9 or route-8 is named.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures come from the runs named; `runs/runs.rst` lists them. route-5g is the la
 | utilization | 54% of the L at RTL freeze | 53.97% at freeze; 55.5% of the L placed (with taps), 59.7% in the final layout (taps aside) | `runs/rtl_freeze.rst`, route-5g `scripts/check_floorplan` and `scripts/check_layout` |
 | SLVT share | at most 28% of instances | 15.0% (19,093 of 126,972) | route-5g, `scripts/check_layout` |
 | static IR drop | at most 2.4% per rail at workload power, 3% at 1.25 times | VDD 1.41% (9.87 mV) and VSS 1.92% (13.4 mV) at workload; 1.76% and 2.40% at 1.25 times (static drop is linear in current); estimates resting on the fixed SRAM powers, maps in `doc/images/ir_VDD.png` and `ir_VSS.png` | route-5g, sign-off run |
-| power | at most 66 mW on the workload (the project's goal for Release 1.2, a `[[goal]]` of the configuration) | route-8: 51.80 mW on the workload at TT, goal met (sign-off run of route-8, which failed only on port skew); 81.7 mW on the workload at TT, of which 42.9 mW in the macros (route-5g); the RTL since commit `f5dd97e` clocks each SRAM through its own gate and feeds the statistics lanes from a gated copy, which takes 27.4 mW off a placement-free estimate (65.5 to 38.0 mW); the power check reads 51.4 mW on a trial of it (route-6) and 51.7 mW on the build route-7 (macros 20.0, clock 9.0 mW), each after the first detailed route and swaps, not a final layout | route-8 and route-5g, sign-off runs; route-6 and route-7, `runs/power.rst` |
+| power | at most 66 mW on the workload (the project's goal for Release 1.2, a `[[goal]]` of the configuration) | route-9: 51.77 mW on the workload at TT, goal met (route-9's sign-off run, SIGNOFF PASS; route-8: 51.80 mW); 81.7 mW on the workload at TT, of which 42.9 mW in the macros (route-5g); the RTL since commit `f5dd97e` clocks each SRAM through its own gate and feeds the statistics lanes from a gated copy, which takes 27.4 mW off a placement-free estimate (65.5 to 38.0 mW); the power check reads 51.4 mW on a trial of it (route-6) and 51.7 mW on the build route-7 (macros 20.0, clock 9.0 mW), each after the first detailed route and swaps, not a final layout | route-9, route-8 and route-5g, sign-off runs; route-6 and route-7, `runs/power.rst` |
 | routing | signals M1 to M7, M8 and M9 power only; DRC and LVS clean | signals on M2 to M7, no router violation, no DRC violation of a judged rule, LVS passed | route-5g, sign-off run |
 
 RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps, and lists the changes made since, each with its reason.
@@ -38,8 +38,8 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not signed off. route-8, one `make signoff RECORD=1` from an empty `build/` in a clean clone of commit `6574572`, reached the GDS in 4 h 21 min (synthesis 5 min, placement 16, clock tree 26, global-route stages 36, detailed route 1 h 20, repairs 9, the repairs' full route 1 h 19, swaps and hold 9; every stage to the repairs repeated route-7's figures exactly). Its sign-off ended `SIGNOFF FAIL arno_sda: 26 passed; failed: clocks`: setup (+0.163 ps) and hold (+5.78 ps, meeting the aim of 5 ps) in both modes at every corner, data slew, IR, DRC, LVS and the power goal (51.80 mW on the workload against 66 mW) passed; `clocks` failed on the `clk` port skew, 72.8 ps at SS and 54.5 ps at TT against 47.15 ps (54 of 2,704 port registers over at SS; Release 1.1: 43.2 ps). On the latest register's clock path a repeater that `5_0_clock` cut into a trunk net on the first global route's estimates (`grt_clkrep_15`) adds about 27 ps; whether that explains all 54 registers was not read. The row stands in `signoff/pending` (`runs/release.rst`). Own checks in that run: scan shift, four-state, layout (SLVT 16.5%) and floorplan passed; `scripts/check_clock_tree` failed on one SRAM clock driver's input at 64.8 ps at SS (`delaynet_40_clk`), with `clk` latency 269.7 to 396.7 ps and 127.0 ps of skew at SS; the fault case `slvt_swap` of `tests/run_check_faults` could not build its bad database (it tries to resize a dont-touch buffer), a miss of that test.
-- Hold at FF: route-8's sign-off read +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); no routed layout has been through it yet.
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet. route-9, route-8's build rebuilt from `5_0_clock` on at commit `54eb1f9`, passed its sign-off run (`make signoff RECORD=1` in the checkout at commit `9a24285`): `SIGNOFF PASS arno_sda: 28 passed`, with `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW on the workload against 66 mW, setup +0.772 ps and hold +5.438 ps at the worst corner and mode, and `runs/signoff.csv` holds its figures (`runs/release.rst`). route-8 had failed on port skew (72.8 ps): the builder's ungated register tree stood 43.7 ps after the gated registers, and `5_0_clock` now hangs that tree's root on the delay-chain tap that puts the port registers nearest their mean. What is left for the release: one `make signoff RELEASE=1` from an empty `build/` at one commit (about 4 h 50 min to the GDS at route-9's stage times, then about 70 min of sign-off), and the IR maps, bump currents, integration tables and views of the released layout. route-8 (commit `6574572`, from empty): SIGNOFF FAIL on `clocks` only; its own checks and figures are in `runs/release.rst`.
+- Hold at FF: route-9's sign-off read +5.438 ps and route-8's +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); route-8 and route-9 went through it (89 and 127 swaps).
 - The repairs' route is a full route of every signal net where it runs: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). The repairs now pass the first route's database on unchanged where it meets every bar that they work to, and the global-route stage repairs toward those bars. On route-7 setup closed on the first route's extraction with swaps alone, but 38 data pins stood over 320 ps (worst 333.9 ps; the global-route stage repairs data pins to 288 ps on its estimates) and one SRAM clock net at 151 ps, so a build from an empty `build/` still held two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
 - Clock tree: the clock wire cuts run after detailed route; the clock-tree stage still moves the SRAM clock buffers up the tree without moving them in place. `clk` skew is 104.8 ps at SS on route-5g, the clock gates lead their registers by 87.7 ps on average (most 113.9 ps), and the SRAMs are clocked 38 to 107 ps ahead of the register mean. A shallower tree without the builder's latency balancing (`-no_insertion_delay`, half the levels, 100 buffers fewer) was tried on the clock-tree stage and left setup at -40.4 ps and 11.4 ns of negative slack where the stage's own tree had -26.4 ps and 1.5 ns, so the stage keeps its settings (`runs/clock_tree.rst`).
