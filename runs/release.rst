@@ -74,6 +74,8 @@ The sign-off started at 05:10 after the GDS, in the checkout at commit ``9a24285
 
 Its figures: ``clk`` port skew 45.8 ps against 47.15 ps (route-8: 72.8 ps), power 51.77 mW on the workload against at most 66 mW (Release 1.1: 81.7 mW; clock network 9.05 mW, macros 19.97 mW), setup slack +0.772 ps and hold slack +5.438 ps (the worst of every corner and mode; the aim of 5 ps at FF met), ``clk`` latency 346.9 ps and skew 84.7 ps, worst clock-pin slew 47.3 ps, cell area 17,341 um2, 749,385 um of wire, 109,849 cells after synthesis.
 
+The project's own checks in the same run: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 16.5%, 20,647 of 125,424; 59.5% of the L), floorplan 14/14, and the fault cases of the own checks 6/6 (``slvt_swap`` now leaves dont-touch instances and builds its bad database). ``scripts/check_clock_tree`` was still running when this record was written; the repairs had left ``sram_clkdrv_u_stats_memory_slot_1__u_ram/A`` at 74.4 ps on their estimates, so it may fail on that pin as on route-8 (64.8 ps at SS). Shift coverage, the IR maps and the bump currents follow it in ``scripts/run_signoff``.
+
 This run is the record that a release run of the same layout compares with. It is not itself a release: its stages before ``5_0_clock`` were built at commit ``6574572`` and carried over by their stamps, and a release is one ``make signoff RELEASE=1`` from an empty ``build/``. The flow repeats from empty at its fixed thread count (route-8 repeated route-7 stage by stage), so such a run at this commit is expected to rebuild this layout and meet the record; that run has not been made.
 
 Release 1.2 candidate (route-8)
