@@ -74,7 +74,7 @@ The sign-off started at 05:10 after the GDS, in the checkout at commit ``9a24285
 
 Its figures: ``clk`` port skew 45.8 ps against 47.15 ps (route-8: 72.8 ps), power 51.77 mW on the workload against at most 66 mW (Release 1.1: 81.7 mW; clock network 9.05 mW, macros 19.97 mW), setup slack +0.772 ps and hold slack +5.438 ps (the worst of every corner and mode; the aim of 5 ps at FF met), ``clk`` latency 346.9 ps and skew 84.7 ps, worst clock-pin slew 47.3 ps, cell area 17,341 um2, 749,385 um of wire, 109,849 cells after synthesis.
 
-The project's own checks in the same run: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 16.5%, 20,647 of 125,424; 59.5% of the L), floorplan 14/14, and the fault cases of the own checks 6/6 (``slvt_swap`` now leaves dont-touch instances and builds its bad database). ``scripts/check_clock_tree`` was still running when this record was written; the repairs had left ``sram_clkdrv_u_stats_memory_slot_1__u_ram/A`` at 74.4 ps on their estimates, so it may fail on that pin as on route-8 (64.8 ps at SS). Shift coverage, the IR maps and the bump currents follow it in ``scripts/run_signoff``.
+The project's own checks in the same run: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 16.5%, 20,647 of 125,424; 59.5% of the L), floorplan 14/14, and the fault cases of the own checks 6/6 (``slvt_swap`` now leaves dont-touch instances and builds its bad database). ``scripts/check_clock_tree`` failed 6 of 12 (526 s): in both modes at every corner one clock-network pin is over 60 ps, ``sram_clkdrv_u_stats_memory_slot_1__u_ram/A`` on ``delaynet_40_clk``, 73.3 ps at SS, 71.6 ps at TT and 72.7 ps at FF (route-8: 64.8 ps at SS). That driver hangs on the delay chain about 100 um from it, where the clock-tree stage put it, and each round of the clock repairs (three in ``5_0_clock``, one in ``5_4_eco_repair``) moved it midway towards its clock gate instead of giving the net a repeater, which lengthens its output wire as much as it shortens the input; the rule does not converge for such a driver. ``clk`` latency is 308.0 to 392.7 ps at SS (mean 346.9 ps), 84.7 ps of skew (route-8: 127.0 ps), the SRAMs 16 to 96 ps ahead of the register mean. So ``make signoff`` ends with that check failed, and the layout misses the specification's clock-pin slew limit at every corner on that one pin: this must be fixed, and the layout rebuilt from the stage that changes, before a release. Shift coverage, the IR maps and the bump currents follow in ``scripts/run_signoff`` and are not recorded here.
 
 This run is the record that a release run of the same layout compares with. It is not itself a release: its stages before ``5_0_clock`` were built at commit ``6574572`` and carried over by their stamps, and a release is one ``make signoff RELEASE=1`` from an empty ``build/``. The flow repeats from empty at its fixed thread count (route-8 repeated route-7 stage by stage), so such a run at this commit is expected to rebuild this layout and meet the record; that run has not been made.
 

@@ -38,7 +38,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet. route-9, route-8's build rebuilt from `5_0_clock` on at commit `54eb1f9`, passed its sign-off run (`make signoff RECORD=1` in the checkout at commit `9a24285`): `SIGNOFF PASS arno_sda: 28 passed`, with `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW on the workload against 66 mW, setup +0.772 ps and hold +5.438 ps at the worst corner and mode, and `runs/signoff.csv` holds its figures (`runs/release.rst`). route-8 had failed on port skew (72.8 ps): the builder's ungated register tree stood 43.7 ps after the gated registers, and `5_0_clock` now hangs that tree's root on the delay-chain tap that puts the port registers nearest their mean. What is left for the release: one `make signoff RELEASE=1` from an empty `build/` at one commit (about 4 h 50 min to the GDS at route-9's stage times, then about 70 min of sign-off), and the IR maps, bump currents, integration tables and views of the released layout. route-8 (commit `6574572`, from empty): SIGNOFF FAIL on `clocks` only; its own checks and figures are in `runs/release.rst`.
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet. route-9, route-8's build rebuilt from `5_0_clock` on at commit `54eb1f9`, passed its sign-off run (`make signoff RECORD=1` in the checkout at commit `9a24285`): `SIGNOFF PASS arno_sda: 28 passed`, with `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW on the workload against 66 mW, setup +0.772 ps and hold +5.438 ps at the worst corner and mode, and `runs/signoff.csv` holds its figures (`runs/release.rst`). route-8 had failed on port skew (72.8 ps): the builder's ungated register tree stood 43.7 ps after the gated registers, and `5_0_clock` now hangs that tree's root on the delay-chain tap that puts the port registers nearest their mean. But the project's clock-tree check fails on route-9 (6 of 12): one SRAM clock driver's input, `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` on `delaynet_40_clk`, reads 73.3 ps at SS, 71.6 ps at TT and 72.7 ps at FF against 60 ps, since the clock repairs move that driver, hung on the delay chain about 100 um away, midway towards its gate in every round instead of cutting its input wire. What is left for the release: that repair, a rebuild from the stage that it changes, a `RECORD=1` sign-off of it, then one `make signoff RELEASE=1` from an empty `build/` at one commit (about 4 h 50 min to the GDS at route-9's stage times, then about 70 min of sign-off), and the IR maps, bump currents, integration tables and views of the released layout. route-8 (commit `6574572`, from empty): SIGNOFF FAIL on `clocks` only; its own checks and figures are in `runs/release.rst`.
 - Hold at FF: route-9's sign-off read +5.438 ps and route-8's +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); route-8 and route-9 went through it (89 and 127 swaps).
 - The repairs' route is a full route of every signal net where it runs: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). The repairs now pass the first route's database on unchanged where it meets every bar that they work to, and the global-route stage repairs toward those bars. On route-7 setup closed on the first route's extraction with swaps alone, but 38 data pins stood over 320 ps (worst 333.9 ps; the global-route stage repairs data pins to 288 ps on its estimates) and one SRAM clock net at 151 ps, so a build from an empty `build/` still held two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
