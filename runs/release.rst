@@ -18,7 +18,7 @@ A probe on route-8's final database with the sign-off's SS parasitics read the l
 - goes round its clock repairs while a clock pin reads over 55 ps on the incremental route's estimates, three rounds at most. On route-8 the SRAM clock drivers on ``delaynet_40_clk`` read under 55 ps on the first route's estimates and 192 ps once the stage's incremental route had run; only the repairs after detailed route caught them (151 ps on the extraction).
 - then tries the register tree's root on the present chain net and on the two above it, straight and through a buffer of its own, each on the incremental route's estimates, and keeps the one that puts the port registers nearest their mean at SS.
 
-Two forms of the balance were tried first on this build and stopped at the stage: one balanced before the repairs, after which the second round's repeater on the clock port's net, in front of the gated branch only, left the ungated registers 25.5 ps early; one matched the mean of all ungated registers to the gated ones' and kept the tree as it was at +13.3 ps, where the port registers stood within 40.9 ps of their mean on the estimates, set by gated ones.
+Three forms of the balance were tried first on this build and stopped: one balanced before the repairs, after which the second round's repeater on the clock port's net, in front of the gated branch only, left the ungated registers 25.5 ps early; one matched the mean of all ungated registers to the gated ones' and kept the tree as it was at +13.3 ps, where the port registers stood within 40.9 ps of their mean on the estimates, set by gated ones; a third chose the tap on the port registers by arithmetic on the tap's arrival, with no buffer between, and kept the tree too (46.7 ps a whole stage up). The fourth form, with the trials on the route, is the one built. The runs of these forms are not in ``runs/runs.rst``; each was stopped at or after ``5_0_clock``. A fifth start stopped at once on a syntax slip in the script (commit ``54eb1f9`` fixed it).
 
 Stage times
 ~~~~~~~~~~~
