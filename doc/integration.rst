@@ -111,14 +111,14 @@ The written SDC views turn the reference into numbers. Each input delay grows by
 Resets
 ------
 
-Each reset is active low and asynchronous at the port, and passes through a two-flop synchronizer clocked by its domain's clock, for assertion and release alike. The domain's logic is in reset from the second or third rising edge of its clock after the port falls until the second or third edge after it rises. The second synchronizer flop drives the domain's synchronous resets, the clock-gate enables and the gates of its valid, ready and acknowledge outputs, so those outputs and ``cfg_rdata`` are 0 while the domain is in reset. Both clocks must run during a reset. From power-up the outputs are undefined until the first reset has acted, so the top must apply both resets after power-up. The synchronizer flops are off the scan chains, and ``test_mode`` at 1 bypasses them. The block's constraints bound the path from ``rst_n`` to its synchronizer by one ``clk`` period and the path from ``cfg_rst_n`` by one ``cfg_clk`` period, with no hold requirement, so the top's reset nets need no timing relation to either clock.
+Each reset is active low and asynchronous at the port, and passes through a two-flop synchronizer clocked by its domain's clock, for assertion and release alike. ``rst_n`` also passes through one clocked by ``cfg_clk``, through which the register port learns of a ``clk`` reset. The domain's logic is in reset from the second or third rising edge of its clock after the port falls until the second or third edge after it rises. The second synchronizer flop drives the domain's synchronous resets, the clock-gate enables and the gates of its valid, ready and acknowledge outputs, so those outputs and ``cfg_rdata`` are 0 while the domain is in reset. Both clocks must run during a reset. From power-up the outputs are undefined until the first reset has acted, so the top must apply both resets after power-up. The synchronizer flops are off the scan chains, and ``test_mode`` at 1 bypasses them. The block's constraints bound the paths from ``rst_n`` to its two synchronizers by one ``clk`` period and the path from ``cfg_rst_n`` by one ``cfg_clk`` period, with no hold requirement, so the top's reset nets need no timing relation to either clock.
 
 .. table:: Resets (the interface document, section "Resets")
 
    =============  ===========  ====================  ================================================================
    reset          clock        minimum length        effect when asserted alone
    =============  ===========  ====================  ================================================================
-   ``rst_n``      ``clk``      8 ``clk`` cycles      Clears the stream state, both CTUs in flight, a tree being sent (it is not completed, and the next tree starts with a header), the registers and the CTU counters. The streams then realign. An open register request stays open and is served after the reset ends, once the ``clk`` side's hold-off of 15 cycles has passed, so a write may be performed twice with the same value.
+   ``rst_n``      ``clk``      8 ``clk`` cycles      Clears the stream state, both CTUs in flight, a tree being sent (it is not completed, and the next tree starts with a header), the registers and the CTU counters. The streams then realign. A register request whose ``cfg_ack`` has not risen when ``rst_n`` falls stays open and is served after the reset ends, once the ``clk`` side's hold-off of 15 cycles has passed. A write is in place when its ``cfg_ack`` rises, and it may be performed more than once with the same value.
    ``cfg_rst_n``  ``cfg_clk``  8 ``cfg_clk`` cycles  Clears the register port. An open request ends without an acknowledge, and a write that it carried may or may not have been performed. The registers and the CTUs in flight are untouched.
    both           each         the longer one        Each domain as above, in either order and with any overlap.
    =============  ===========  ====================  ================================================================

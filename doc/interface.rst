@@ -151,7 +151,7 @@ The 256 originals of a CTU arrive in z-scan order of their 8x8 positions. For or
 
 Candidates are paired with originals by order. The k-th group of candidates, ended by a beat with ``pred_last`` = 1, belongs to the k-th original. A group holds one to eight candidates, numbered 0 to 7 in arrival order. The block ends a group after its eighth candidate even without ``pred_last`` and then sets ``STATUS.STREAM_ERROR``.
 
-The first original of a CTU carries ``orig_first`` = 1 and the first candidate of that original carries ``pred_first`` = 1. Both carry the CTU's 8-bit tag in ``orig_ctu`` and ``pred_ctu``, and every beat of a CTU should carry the same tag. The block reads the marks and tags only as stated below.
+The first original of a CTU carries ``orig_first`` = 1 and the first candidate of that original carries ``pred_first`` = 1. Both carry the CTU's 8-bit tag in ``orig_ctu`` and ``pred_ctu``, and every beat of a CTU should carry the same tag. Tags must differ between the CTUs in flight on the two streams, because realignment finds a CTU by its tag. A CTU count modulo 256 serves. With equal tags and the candidate stream behind at a ``clk`` reset, the candidates can be realigned to the wrong CTU. The block reads the marks and tags only as stated below.
 
 Realignment
 ^^^^^^^^^^^
@@ -161,7 +161,7 @@ After a reset of the ``clk`` domain the block does not know where either stream 
 1. Originals are taken and discarded until one with ``orig_first`` = 1. That original is kept as original 0 of a new CTU, and its ``orig_ctu`` becomes the expected tag.
 2. ``pred_ready`` stays 0 until the expected tag is known. Candidates are then taken and discarded until one with ``pred_first`` = 1 and ``pred_ctu`` equal to the expected tag, which is kept as candidate 0 of original 0.
 
-Realignment needs the candidate stream not to have passed the first candidate of the CTU to which the originals realign; motion estimation sends a CTU's candidates after its originals, so this holds. In running operation too, a CTU's first candidate is taken only after that CTU's original 0. Both streams therefore restart at the same CTU, even when the candidate stream was behind or ahead of the original stream when the reset came. In running operation, after alignment, originals are counted 256 to a CTU and candidate groups are counted one per original. A mark in an unexpected place (``orig_first`` on a beat other than original 0, its absence on original 0, the same for ``pred_first``, or a ``pred_ctu`` on a first candidate that differs from the tag of the CTU's original 0) sets ``STATUS.STREAM_ERROR``. The beat is then processed by its position in the count, so the block never drops or inserts a beat once aligned.
+Realignment needs the candidate stream not to have passed the first candidate of the CTU to which the originals realign; motion estimation sends a CTU's candidates after its originals, so this holds. In running operation too, a CTU's first candidate is taken at a later ``clk`` edge than that CTU's original 0. Both streams therefore restart at the same CTU, even when the candidate stream was behind or ahead of the original stream when the reset came. In running operation, after alignment, originals are counted 256 to a CTU and candidate groups are counted one per original. A mark in an unexpected place (``orig_first`` on a beat other than original 0, its absence on original 0, the same for ``pred_first``, or a ``pred_ctu`` on a first candidate that differs from the tag of the CTU's original 0) sets ``STATUS.STREAM_ERROR``. The beat is then processed by its position in the count, so the block never drops or inserts a beat once aligned. Beats discarded during realignment do not set ``STATUS.STREAM_ERROR``, whatever marks and tags they carry.
 
 Split-tree stream
 -----------------
@@ -222,9 +222,9 @@ The register port is a four-phase request and acknowledge handshake in the ``cfg
 3. The requester lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 4. A new request may be raised once ``cfg_ack`` is 0.
 
-The block performs each request once, at one rising edge of ``clk`` after the rise of ``cfg_req`` and before the rise of ``cfg_ack``. Only a ``clk`` reset during the request can make it perform the request a second time (see "Resets"). Requests are performed one at a time in the order of their handshakes, so a read that starts after the ``cfg_ack`` of a write to the same read-write register returns the written value unless a ``clk`` reset acts in between. A read returns every field of the register from one ``clk`` cycle. ``cfg_ack`` and ``cfg_rdata`` hold for as long as ``cfg_req`` stays 1 after ``cfg_ack``, and no further access is made.
+The block performs each request once, at one rising edge of ``clk`` after the rise of ``cfg_req`` and before the rise of ``cfg_ack``. Only a ``clk`` reset during the request, or in the first two ``cfg_clk`` cycles after ``cfg_ack`` of a write, can make it perform the request again (see "Resets"). Requests are performed one at a time in the order of their handshakes, so a read that starts after the ``cfg_ack`` of a write to the same read-write register returns the written value unless a ``clk`` reset acts in between. A read returns every field of the register from one ``clk`` cycle. ``cfg_ack`` and ``cfg_rdata`` hold for as long as ``cfg_req`` stays 1 after ``cfg_ack``, and no further access is made.
 
-A request is served only while both domains are out of reset, and the ``clk`` side serves none in the first 15 cycles after its reset ends. That hold-off lets an acknowledge that a ``clk`` reset cut short reach the ``cfg_clk`` side before the same request can be served again. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0, and 0 after a write. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
+A request is served only while both domains are out of reset, and the ``clk`` side serves none in the first 15 cycles after its reset ends. The ``cfg_clk`` side sees ``rst_n`` through a synchronizer of its own, and an acknowledge completes a request only if it has been seen at 0 since ``rst_n`` was last seen low, so an acknowledge that a ``clk`` reset cut short never raises ``cfg_ack``. The 15-cycle hold-off makes sure that the ``cfg_clk`` side sees the acknowledge at 0 after the reset. Because ``rst_n`` takes two ``cfg_clk`` edges to be seen, ``cfg_ack`` can still rise in the first two ``cfg_clk`` cycles after ``rst_n`` falls, from an acknowledge sent before the fall. For that case a write keeps its request up for two ``cfg_clk`` cycles after its ``cfg_ack``, until ``rst_n`` has been sampled at the edge of that ``cfg_ack``. If ``rst_n`` was low there, the request stays up through the ``clk`` reset, the ``clk`` side puts the write back in the first cycle after its reset ends, before any beat can be taken, and serves it once more without a second ``cfg_ack``. A write whose request is open when ``rst_n`` falls is therefore in place when its ``cfg_ack`` rises, and applies to every CTU whose original 0 is taken after that ``cfg_ack``. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0, and 0 after a write. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
 
 Registers
 ^^^^^^^^^
@@ -315,10 +315,10 @@ Each reset is asserted and released asynchronously at the port and passes throug
      - effect
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - Clears the ``clk`` domain: stream state, both CTUs in flight, a tree being sent (it is not completed; the next tree starts with a header), the registers to their reset values and the CTU counters. The streams then realign. A register request that is open stays open and is served after the reset ends; a write may then be performed twice, with the same value.
+     - Clears the ``clk`` domain: stream state, both CTUs in flight, a tree being sent (it is not completed; the next tree starts with a header), the registers to their reset values and the CTU counters. The streams then realign. A register request whose ``cfg_ack`` has not risen when ``rst_n`` falls stays open and is served after the reset ends (see "Register port"). A write is in place when its ``cfg_ack`` rises, and it may be performed more than once with the same value.
    * - ``cfg_rst_n``
      - 8 cycles of ``cfg_clk``
-     - Clears the ``cfg_clk`` domain. An open request ends without an acknowledge; a write it carried may or may not have been performed. The registers and the CTUs in flight are untouched.
+     - Clears the ``cfg_clk`` domain. An open request ends without an acknowledge; a write it carried may or may not have been performed. A ``cfg_req`` still at 1 when the reset ends is a new request. It is served again, and the requester must hold it until its ``cfg_ack``. The registers and the CTUs in flight are untouched.
    * - both
      - the longer of the two
      - Each domain as above, in either order and with any overlap.
@@ -361,7 +361,7 @@ Outcomes where requests meet
    * - ``rst_n`` while a read request is open and ``cfg_ack`` has not risen
      - the read returns either the register's value before the reset or, when the request is served again after the reset, its value then
    * - ``rst_n`` after ``cfg_ack`` has risen
-     - the request is complete, and ``cfg_ack`` and ``cfg_rdata`` hold until ``cfg_req`` falls as without the reset
+     - the request is complete, and ``cfg_ack`` and ``cfg_rdata`` hold until ``cfg_req`` falls as without the reset. A write may be performed once more as the reset ends, so the register then holds either the written value or its reset value
    * - ``cfg_rst_n`` after ``cfg_ack`` has risen
      - the access has been performed, and ``cfg_ack`` and ``cfg_rdata`` fall to 0 once the synchronized reset acts, whatever ``cfg_req`` does
 

@@ -15,7 +15,7 @@ Two CTUs are in flight. While the producer fills one statistics memory with CTU 
 Rates
 ^^^^^
 
-A candidate is four 4x4 units, so an eight-candidate CTU holds 256 x 8 x 4 = 8,192 units. At ``LANES`` units a cycle the producer needs 8,192 / ``LANES`` cycles per CTU: 8,192 at one lane, 4,096 at two and 2,731 at three. The walk and the emission together must fit 2,700 cycles for a full eight-candidate CTU with early termination off, so the walker never sets the rate at any ``LANES`` from 1 to 3. The throughput target is at most 8,400 / ``LANES`` cycles per eight-candidate CTU in the sustained run, which leaves about 2.5% for stream gaps and CTU changes.
+A candidate is four 4x4 units, so an eight-candidate CTU holds 256 x 8 x 4 = 8,192 units. At ``LANES`` units a cycle the producer needs 8,192 / ``LANES`` cycles per CTU: 8,192 at one lane, 4,096 at two and 2,731 at three. The walk and the emission together must fit 2,700 cycles for a full eight-candidate CTU with early termination off, so the walker never sets the rate at any ``LANES`` from 1 to 3. The budget is counted at the ports, from the transfer of the CTU's last candidate to the transfer of its tree's last beat, with the walker idle when that candidate arrives and ``tree_ready`` held at 1. The walk and emission figures in sections "Tree walker and cost loop" and "Back-end unit bench" are taken between internal events, not at the ports, and cannot be set directly against it. The throughput target is at most 8,400 / ``LANES`` cycles per eight-candidate CTU in the sustained run, which leaves about 2.5% for stream gaps and CTU changes.
 
 SATD
 ----
@@ -195,7 +195,7 @@ The state's bank and address come from the bank map in ``bank_map_pkg``. All chi
 
 A parent's record is written at most six cycles after its last child's record, without contention. A record counts as written when it leaves minimum select. For a parent P whose last child's record is written at cycle t_c, contention is counted as the number of cycles from t_c + 1 until P issues in which P was ready to issue and another state issued, plus the cycles in which reads waited for a bank (a second read cycle or a write-buffer hold, of P or of a state ahead of it). An RTL assertion holds that P's record is written no later than t_c + 6 + contention. A parent that reaches the window after its children were written is held to its arrival plus 3 in place of t_c. An RTL assertion holds that no record is read before this CTU's walk has written it.
 
-Emission reads the chosen tree in pre-order, up to 511 split codes, before the next CTU's walk starts. The children of a split node are read together from their banks, and a node takes three cycles (locate, read, capture), so emission takes about three cycles per split node. ``model/cycle_model.py`` gives 1,647 cycles of walk for every CTU and 1,700 with the emission of a noise CTU's tree; the longest tree, 511 codes, takes 768 cycles of emission, 2,415 in all, within the budget of 2,700. The RTL's walk takes 1,651 cycles on the same CTU.
+Emission reads the chosen tree in pre-order, up to 511 split codes, before the next CTU's walk starts. The children of a split node are read together from their banks, and a node takes three cycles (locate, read, capture), so emission takes about three cycles per split node. ``model/cycle_model.py`` gives 1,647 cycles of walk for every CTU and 1,700 with the emission of a noise CTU's tree; the longest tree, 511 codes, takes 768 cycles of emission, 2,415 in all. The RTL's walk takes 1,651 cycles on the same CTU.
 
 Memories
 --------
@@ -243,7 +243,7 @@ Clocks, resets and modes
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with 5% on-chip variation on cells and nets. Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF. The register file is in the ``clk`` domain, and the register port carries only the handshake across the two clocks, through two-flop synchronizers with the request's fields held stable.
 
-Each domain's reset passes through a two-flop reset synchronizer that is clocked in both directions. The raw reset reaches only the synchronizer's first register. The second drives the synchronous resets, the clock-gate enables and the gates of the valid, ready and acknowledge outputs, so all their paths are timed normally. Every valid, ready and acknowledge output, and ``cfg_rdata``, is 0 while its domain's synchronized reset is asserted. With ``test_mode`` at 1 the synchronizer is bypassed and the raw reset drives the same logic. The interface document gives each reset's effect and minimum length.
+Each domain's reset passes through a two-flop reset synchronizer that is clocked in both directions. The raw reset reaches only the synchronizer's first register. ``rst_n`` also passes through a synchronizer of ``cfg_clk``, which tells the register port of a ``clk`` reset. The second drives the synchronous resets, the clock-gate enables and the gates of the valid, ready and acknowledge outputs, so all their paths are timed normally. Every valid, ready and acknowledge output, and ``cfg_rdata``, is 0 while its domain's synchronized reset is asserted. With ``test_mode`` at 1 the synchronizer is bypassed and the raw reset drives the same logic. The interface document gives each reset's effect and minimum length.
 
 The modes are ``func`` and ``shift``. The ``shift`` mode times scan shift and capture: ``test_mode`` is 1 throughout, ``scan_en`` is 1 in shift and 0 in capture, and both clocks run at 100 MHz. Every register except the reset synchronizers is scanned, in 16 chains balanced within 10% and stitched by location, with a lockup latch where a chain changes clock. Clock gates are ICG cells whose test enable is ``scan_en``. ASAP7's scan flops have no asynchronous reset, so every register uses a synchronous reset or none.
 

@@ -46,6 +46,7 @@ module arno_sda
   // resets
   logic rst;
   logic cfg_rst;
+  logic clk_reset_seen;
 
   reset_synchronizer u_reset_synchronizer (
     .clk       (clk),
@@ -59,6 +60,14 @@ module arno_sda
     .rst_n     (cfg_rst_n),
     .test_mode (test_mode),
     .rst       (cfg_rst)
+  );
+
+  // rst_n seen from cfg_clk, for the register port
+  reset_synchronizer u_port_reset_synchronizer (
+    .clk       (cfg_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rst       (clk_reset_seen)
   );
 
   // register port and file
@@ -77,6 +86,7 @@ module arno_sda
   register_port u_register_port (
     .cfg_clk         (cfg_clk),
     .cfg_rst         (cfg_rst),
+    .clk_reset       (clk_reset_seen),
     .scan_en         (scan_en),
     .cfg_req         (cfg_req),
     .cfg_write       (cfg_write),

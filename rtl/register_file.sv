@@ -34,6 +34,7 @@ module register_file (
 
   logic        request_sync;
   logic [3:0]  holdoff;
+  logic        restore;
   logic        access;
   logic        write;
   logic        read_clk;
@@ -70,9 +71,8 @@ module register_file (
     .data_out (request_sync)
   );
 
-  // Requests are held off for 15 cycles after reset. A request that the port has already completed
-  // from an acknowledge cut short by the reset is seen to fall in that time, so it is not served
-  // again while the port captures the read data.
+  // Requests are held off for 15 cycles after reset, so that the register port has seen the acknowledge low
+  // before a request is served again.
   always_ff @(posedge clk) begin
     if (rst)
       holdoff <= '1;
@@ -80,8 +80,12 @@ module register_file (
       holdoff <= holdoff - 4'd1;
   end
 
+  // A write still requested when the reset ends is put back in its first cycle, ahead of any CTU, and then
+  // served as usual. The register port holds a write up through the reset when its cfg_ack may already have
+  // risen.
+  assign restore = request_sync && request_write && holdoff == '1 && !rst;
   assign access = request_sync && !acknowledge && holdoff == '0 && !rst;
-  assign write = access && request_write;
+  assign write = (access || restore) && request_write;
 
   always_ff @(posedge clk) begin
     if (rst)

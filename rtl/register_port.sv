@@ -1,6 +1,7 @@
 module register_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
+  input  logic        clk_reset,
   input  logic        scan_en,
 
   input  logic        cfg_req,
@@ -23,8 +24,12 @@ module register_port (
   logic [5:0]  input_address;
   logic [31:0] input_data;
   logic        acknowledge_sync;
+  logic        acknowledge_fresh;
+  logic        served;
+  logic [1:0]  confirm;
   logic        start;
   logic        complete;
+  logic        replayed;
   logic        finish;
   logic        capture;
   logic        acknowledge_level;
@@ -58,17 +63,49 @@ module register_port (
   // A new request is raised only once the acknowledge of the last one is seen low. An acknowledge
   // left over from a request that a reset ended can then never complete the new one.
   assign start = input_request && !request && !acknowledge_level && !acknowledge_sync;
-  assign complete = request && acknowledge_sync;
+
+  // An acknowledge completes a request only once it has been seen low after rst_n was last seen low, so that
+  // an acknowledge which the clk reset cut short is never taken.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst || clk_reset)
+      acknowledge_fresh <= 1'b0;
+    else if (!acknowledge_sync)
+      acknowledge_fresh <= 1'b1;
+  end
+
+  assign complete = request && !served && acknowledge_sync && acknowledge_fresh && !clk_reset;
+  assign replayed = request && served && confirm == '0 && acknowledge_sync && acknowledge_fresh && !clk_reset;
   assign finish = acknowledge_level && !input_request;
   assign capture = complete && !request_write && !cfg_rst;
 
+  // A write stays requested for two cycles after its cfg_ack, until rst_n has been sampled at the edge of that
+  // cfg_ack. If the clk reset is seen by then, the request stays up through the reset, so that the clk side
+  // puts the write back as its reset ends and serves it once more without a second cfg_ack.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst)
+    if (cfg_rst) begin
       request <= 1'b0;
-    else if (start)
+      served <= 1'b0;
+      confirm <= '0;
+    end else if (start) begin
       request <= 1'b1;
-    else if (acknowledge_sync)
+    end else if (complete) begin
+      request <= request_write;
+      served <= request_write;
+      confirm <= request_write ? 2'd2 : 2'd0;
+    end else if (served && confirm != '0) begin
+      if (clk_reset) begin
+        confirm <= '0;
+      end else begin
+        confirm <= confirm - 2'd1;
+        if (confirm == 2'd1) begin
+          request <= 1'b0;
+          served <= 1'b0;
+        end
+      end
+    end else if (replayed) begin
       request <= 1'b0;
+      served <= 1'b0;
+    end
   end
 
   // request fields, held while the request is open

@@ -57,7 +57,7 @@ reason = "in test the tester holds both resets released through shift and captur
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset enters its own two-flop reset synchronizer"
+reason = "each reset enters the two-flop reset synchronizer of its own clock, and rst_n also one of cfg_clk, through which the register port sees a clk reset"
 
 [[crossing]]
 scheme = "synchroniser"
