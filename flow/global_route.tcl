@@ -21,7 +21,7 @@ report_stage 5_1_routed.rpt
 
 # Repair on the routed estimates, toward the bars of the final layout, so that the first detailed route can
 # be the only one (flow/eco_repair.tcl passes the routed database on unchanged where it meets them): the clock
-# network's slew came before (flow/grt_clock.tcl); here data slew to 10% under Liberty's limit, setup, and hold
+# network's slew came before (flow/grt_clock.tcl); here data slew and fanout, setup, and hold
 # to 5 ps. On route-6 the worst hold at FF went from +4.7 ps on these estimates to -7.4 ps on the extraction after
 # detailed route. A margin of 12 ps found 4,076 endpoints short on route-7 and had added 1,771 buffers when it
 # was stopped; the repairs after detailed route insert about 700 for that shift on the extraction, so the margin
@@ -31,7 +31,12 @@ report_stage 5_1_routed.rpt
 set ::odb_buffers 1
 set ::buffer_prefix grt_
 global_route -start_incremental
-repair_design -slew_margin 10
+# Data slew is repaired to 20% under the limit and data nets to 40 loads. On route-7 the two worst data nets,
+# placement buffers' nets of 78 and 82 loads, read 1.3 and 1.7 times slower on the extraction after detailed
+# route than on these estimates, and with a 10% margin route-8 and route-9 still came out of the first route
+# with a pin at 104% and 107% of the limit, which cost each a second full route.
+set_max_fanout 40 [current_design]
+repair_design -slew_margin 20
 # as after the tree, setup repair is bounded, since beyond a few hundred moves it only trades one
 # clock-gate enable path for another; threshold-voltage swaps on the failing paths follow
 repair_timing -setup -repair_tns 20 -skip_last_gasp -max_iterations 500 -verbose

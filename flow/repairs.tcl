@@ -185,6 +185,7 @@ proc move_clock_buffer {inst x1 y1 x2 y2} {
     $inst setPlacementStatus PLACED
     return 1
 }
+set clock_moved {}
 proc split_clock_wires {limit cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -245,13 +246,16 @@ proc split_clock_wires {limit cell} {
             }
             set items $rest
             set names [lmap item $members { format "%s %.1f" [[lindex $item 0] getName] [lindex $item 1] }]
-            # one buffer with a single load, less than 120 um of wire from the driver to its load: moved
+            # One buffer with a single load, less than 120 um of wire from the driver to its load, is moved midway.
+            # A buffer still over the limit after a move gets a repeater in front of it, since a second move
+            # halves its input wire again without ending it.
             lassign [lindex $members 0] iterm slew - - - load
-            if {[llength $members] == 1 && $load ne ""} {
+            if {[llength $members] == 1 && $load ne "" && [lsearch -exact $::clock_moved [[$iterm getInst] getName]] < 0} {
                 lassign [iterm_centre $load] lx ly
                 if {abs($lx - $sx) + abs($ly - $sy) <= 120 * $dbu} {
                     if {[move_clock_buffer [$iterm getInst] $sx $sy $lx $ly]} {
                         incr moved
+                        lappend ::clock_moved [[$iterm getInst] getName]
                         puts [format "clock wire: %s at %.1f ps moved midway to %s" [$iterm getName] $slew [$load getName]]
                     } else {
                         lappend left "[join $names {, }] (no free point)"
@@ -294,6 +298,7 @@ proc split_clock_wires {limit cell} {
                 lassign [iterm_centre $load] lx ly
                 if {[move_clock_buffer $inst $rx $ry $lx $ly]} {
                     incr moved
+                    lappend ::clock_moved [$inst getName]
                     puts "clock wire: [$inst getName] moved midway between ${::buffer_prefix}clkrep_$repeaters and [$load getName]"
                 }
             }
