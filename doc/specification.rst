@@ -433,10 +433,29 @@ Fault cases of the bench and of the RTL checks
 
 ``tb/run_backend_bench`` fails on ``tests/cases/bench_parent_lags_bad.txt`` (one parent's lag changed) and on ``tests/cases/bench_backend_ctu_bad.txt`` (one code of a tree changed).
 
+Register writes across a clk reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tb/reset_write_tb.sv`` is a directed bench of the register port, written from the interface document. It pulls ``rst_n`` low at every quarter ``clk`` cycle from 0 to 24 cycles after the rise of ``cfg_req`` of a write, for the minimum of 8 ``clk`` cycles and, at every second step, for 40, then completes the handshake and reads the register back. A read must return the written value when ``rst_n`` fell before ``cfg_ack`` rose, and either value otherwise. A ``cfg_ack`` that rises while ``rst_n`` is low or the ``clk`` side is still in reset must rise within two ``cfg_clk`` cycles (8 ns) of the fall of ``rst_n``. The second part offers a CTU from the first cycle after the reset, with ``DEPTH`` written to allow no split, and checks that the tree is the one-leaf tree whenever ``cfg_ack`` rose before the CTU's original 0 was taken. Original 0 must be taken within 15 ``clk`` edges of the reset's end, before the hold-off ends. ``tb/run_reset_write`` runs both parts at ``LANES`` 2 and 3 and at two ``cfg_clk`` phases and fails on any miss, a time-out or a missing summary. ``tb/run_reset_write --cases`` applies each bad case below to a copy of the RTL and passes only if the expected part fails.
+
+.. list-table:: Runs of ``tb/run_reset_write``
+   :header-rows: 1
+
+   * - RTL
+     - expected outcome
+   * - as built
+     - 1,756 register positions and 408 tree positions pass, and the latest ``cfg_ack`` in a ``clk`` reset rises 7.863 ns after ``rst_n`` falls
+   * - a request completed by an acknowledge that the ``clk`` reset cut short (``tests/cases/reset_write_cut_acknowledge.sed``)
+     - the register part fails, first on a ``cfg_ack`` 10.2 ns after the fall
+   * - the write not put back as the ``clk`` reset ends (``tests/cases/reset_write_no_restore.sed``)
+     - the tree part fails, on trees that show the reset ``DEPTH``
+   * - a write's request held one ``cfg_clk`` cycle after ``cfg_ack`` instead of two (``tests/cases/reset_write_short_confirm.sed``)
+     - the register part fails, on reads of the reset value
+
 Mutants that no port sequence shows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Five mutants that the ``signoff`` mutants check draws survive every bench run. Each is argued below to leave every port unchanged under every sequence that the interface document allows, so no bench test is added for them.
+Four mutants that the ``signoff`` mutants check draws survive every bench run. Each is argued below to leave every port unchanged under every sequence that the interface document allows, so no bench test is added for them.
 
 The early termination run takes seed 7. After the statistics copy entered the RTL, the draw held a stuck bit of lane 0's lower-neighbour register, which changes the vertical gradients of upper quadrants and so the flatness of some 8x8s. It survived every run with seed 11. Seed 3 catches it but let a stuck size comparison of ``stats_pack`` survive, which seed 11 had caught. Seed 7 catches both.
 
@@ -447,9 +466,6 @@ The early termination run takes seed 7. After the statistics copy entered the RT
    * - unit
      - change
      - why no port shows it
-   * - ``register_port``
-     - ``request`` falls in the cycle after it rose instead of holding until the acknowledge is seen, so the ``clk`` side performs one request more than once
-     - The requester holds the fields of an open request, so every repeat performs the same access. A new ``request`` pulse needs ``acknowledge_level`` at 0, and the access of the last pulse reaches the register file within three ``clk`` edges (2.8 ns) of its rise, before the ``cfg_clk`` edge (4 ns) at which ``cfg_ack`` rises. Every repeat therefore lies between the rise of ``cfg_req`` and the rise of ``cfg_ack``. A repeated write stores the same value, a read returns the register at its last access, and a repeated clearing write of ``STATUS`` differs only for a stream error found during the request, whose outcome the interface document leaves free.
    * - ``stats_pack``
      - the condition that sets ``map_done`` is inverted, so a slot is marked full when its last word is written
      - The flat bits of the squares that end at the CTU's last 8x8 are written five cycles after its last word in every bench run, so the slot is marked full at most five cycles early. The walker reads the flat map only when a state leaves it, and the first state leaves at least 14 cycles after the slot is marked full (walk start, rate set-up and the first leaf records), so every flat bit is written before it is read.

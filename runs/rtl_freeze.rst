@@ -73,6 +73,9 @@ Changes after the freeze
    * - f5dd97e
      - each statistics lane reads a copy of its unit registers (original quadrant, right and lower neighbours, quadrant number) that a clock gate of its own loads only with the last candidate of an original; the right and lower neighbour registers move into that group
      - ``runs/power.rst``, section "Statistics lanes": the two lanes' combinational logic draws 5.2 mW of the placement-free estimate while their first registers load on 11.0% of the edges and their inputs change on 87.8%
+   * - 3d00b25
+     - the register port sees ``rst_n`` through a ``cfg_clk`` reset synchronizer of its own, completes a request only from an acknowledge seen low since ``rst_n`` was last seen low, and holds a write's request two ``cfg_clk`` cycles after ``cfg_ack`` (through the ``clk`` reset when ``rst_n`` was low by then); the register file puts a write that is still requested back in the first cycle after its reset ends
+     - the locked bench's run ``test=reset_phase`` seed 7 read ``LAMBDA`` as 0x10 after writes of 0xd0 to 0xdf that were open when ``rst_n`` fell and whose ``cfg_ack`` rose while the ``clk`` side was in reset (11 errors); the written value was lost, against the interface document's ``rst_n`` row
 
 The first change adds two reset terms and takes two registers off the output clock gate. It leaves the outline and the bumps as they were.
 
@@ -81,3 +84,5 @@ The second change touches the assertion block of ``sample_input`` only. Synthesi
 The statistics copy adds 324 flip-flops (320 data, 4 quadrant) and two clock gates: 14,063 flip-flops, 139 ICGs and 109,849 cells after synthesis, 19,805 um2 of synthesized cell area against 19,734 um2 before it. On place-6 the cells fill 49.1% of the rows, and the outline stays.
 
 The clock gates add ten ICG cells and take the macros' clock pins off the tree; the wrappers' checks add registers that only assertions read, which synthesis removes (137 ICGs and 109,744 cells after synthesis against 127 and 109,769 before, ``build/arno_sda/reports/1_synth_stat.txt``). The outline and the bumps stay as they were.
+
+The register port's change adds six flip-flops (the two of the new reset synchronizer, which stay off the scan chains, a fresh-acknowledge flag, a served flag and a two-bit count): 14,069 flip-flops, 139 ICGs and 110,977 cells after synthesis, 19,937 um2 of synthesized cell area against 109,849 cells and 19,805 um2 before it (``build/arno_sda/reports/1_synth_stat.txt`` of place-9). ABC maps the combinational logic of the whole design differently after the change, which gives most of the difference. The outline and the bumps stay as they were.

@@ -8,12 +8,25 @@ module reset_write_tb #(
   localparam realtime CFG_PERIOD = 4.0;
   localparam int POSITIONS = 97;
 
+  // rst_n pulses, in clk cycles
+  localparam int PULSE = 8;
+  localparam int LONG_PULSE = 40;
+  localparam int LONG_STEP = 2;
+
   // limits, in cfg_clk cycles
   localparam int HANDSHAKE_LIMIT = 400;
   localparam int ACK_IDLE_LIMIT = 8;
 
   // The synchronizers let cfg_ack rise this long after rst_n falls, though the clk domain may already be in reset.
   localparam realtime ACK_ALLOWANCE = 3.0 * CLK_PERIOD + 4.0 * 4.1 + 1.0;
+
+  // In a clk reset only an acknowledge sent before rst_n fell can raise cfg_ack, because the cfg_clk side sees
+  // rst_n at the second edge after the fall. It must do so by that edge.
+  localparam realtime RESET_ACK_LIMIT = 2.0 * CFG_PERIOD;
+
+  // margin reported as near that limit
+  localparam realtime RESET_ACK_NEAR = 0.5;
+
   localparam realtime WATCHDOG = 2.0e6;
 
   // registers under test
@@ -134,16 +147,56 @@ module reset_write_tb #(
     $display("  error at %0.3f ns: %s", $realtime, message);
   endfunction
 
-  // port monitor
+  // clk reset, from the fall of rst_n to the third rising clk edge after its rise
   realtime fall_time = 0.0;
+  realtime release_time = 0.0;
+  bit clk_in_reset = 1'b1;
+  int release_edges = 0;
+
+  always @(negedge rst_n) begin
+    fall_time = $realtime;
+    clk_in_reset = 1'b1;
+    release_edges = 0;
+  end
+
+  always @(posedge rst_n) release_time = $realtime;
+
+  // A clk edge at the same time as the rise of rst_n is not counted, whichever block runs first.
+  always @(posedge clk) begin
+    if (clk_in_reset && release_time > fall_time && $realtime > release_time) begin
+      release_edges++;
+      if (release_edges == 3) clk_in_reset = 1'b0;
+    end
+  end
+
+  // port monitor
   realtime ack_time = 0.0;
   int ack_idle = 0;
+  int reset_acks = 0;
+  int near_acks = 0;
+  realtime latest_reset_ack = 0.0;
 
+  // The gap is compared in whole ps, so that the rounding of real times cannot fail an ack at the limit.
   always @(posedge cfg_ack) begin
+    realtime gap;
+    string state;
     ack_time = $realtime;
+    gap = ack_time - fall_time;
     if (armed && cfg_req !== 1'b1) fail("cfg_ack rose with cfg_req at 0");
-    if (armed && !rst_n && ack_time - fall_time > ACK_ALLOWANCE)
-      fail($sformatf("cfg_ack rose %0.3f ns after rst_n fell, with rst_n still low", ack_time - fall_time));
+    if (armed && !rst_n && gap > ACK_ALLOWANCE)
+      fail($sformatf("cfg_ack rose %0.3f ns after rst_n fell, with rst_n still low", gap));
+
+    if (armed && clk_in_reset) begin
+      reset_acks++;
+      if (gap > latest_reset_ack) latest_reset_ack = gap;
+      if (rst_n) state = "with the clk side still in reset";
+      else state = "with rst_n still low";
+      if (longint'(gap * 1000.0) > longint'(RESET_ACK_LIMIT * 1000.0))
+        fail($sformatf("cfg_ack rose %0.3f ns after rst_n fell, %s, later than %0.3f ns", gap, state,
+                       RESET_ACK_LIMIT));
+      else if (gap >= RESET_ACK_LIMIT - RESET_ACK_NEAR)
+        near_acks++;
+    end
   end
 
   always @(negedge cfg_ack) begin
@@ -198,11 +251,8 @@ module reset_write_tb #(
     done = 1'b1;
   endtask
 
-  // both resets, then the register written back to its reset value
-  task automatic settle(int index);
-    logic [31:0] value;
-    realtime acked;
-    bit done;
+  // both resets
+  task automatic reset_both();
     cfg_req = 1'b0;
     @(negedge cfg_clk);
     rst_n = 1'b0;
@@ -215,7 +265,14 @@ module reset_write_tb #(
     cfg_rst_n = 1'b1;
     repeat (4) @(posedge cfg_clk);
     armed = 1'b1;
+  endtask
 
+  // both resets, then the register written back to its reset value
+  task automatic settle(int index);
+    logic [31:0] value;
+    realtime acked;
+    bit done;
+    reset_both();
     access(1'b1, ADDRESS[index], RESET_VALUE[index], value, acked, done);
     if (done) access(1'b0, ADDRESS[index], 32'h0, value, acked, done);
     if (done && value !== RESET_VALUE[index])
@@ -224,12 +281,13 @@ module reset_write_tb #(
     repeat (3) @(posedge cfg_clk);
   endtask
 
-  // One position: rst_n falls a given number of quarter clk cycles after the rise of cfg_req of a write.
-  // The first read starts as soon as the write's handshake is over, the second once the reset pulse has ended.
+  // One position: rst_n falls a given number of quarter clk cycles after the rise of cfg_req of a write, and
+  // stays low for a given number of clk cycles. The first read starts as soon as the write's handshake is over,
+  // the second once the reset pulse has ended.
   int passed = 0;
   int failed = 0;
 
-  task automatic position(int index, int quarters);
+  task automatic position(int index, int quarters, int pulse);
     logic [31:0] written, first_value, second_value;
     realtime write_acked, first_acked, second_acked, offset;
     bit write_done, first_done, second_done, pulse_done, open;
@@ -250,8 +308,7 @@ module reset_write_tb #(
         wait (cfg_req === 1'b1);
         #(offset);
         rst_n = 1'b0;
-        fall_time = $realtime;
-        #(8.0 * CLK_PERIOD);
+        #(real'(pulse) * CLK_PERIOD);
         rst_n = 1'b1;
         pulse_done = 1'b1;
       end
@@ -277,18 +334,286 @@ module reset_write_tb #(
     if (errors == 0) passed++;
     else failed++;
     outcome = write_acked == 0.0 ? "no ack" : open ? "open  " : "acked ";
-    $display("%s offset %2d/4 clk %6.3f ns  fall-ack %s  %s  read %s then %s  %s",
-             $sformatf("%-16s", register_name(index)), quarters, offset, write_acked > 0.0 ? $sformatf("%8.3f ns", fall_time - write_acked) : "    none   ",
-             outcome, first_done ? $sformatf("%h", first_value) : "none    ",
+    $display("%s pulse %2d  offset %2d/4 clk %6.3f ns  fall-ack %s  %s  read %s then %s  %s",
+             $sformatf("%-16s", register_name(index)), pulse, quarters, offset,
+             write_acked > 0.0 ? $sformatf("%8.3f ns", fall_time - write_acked) : "    none   ", outcome,
+             first_done ? $sformatf("%h", first_value) : "none    ",
              second_done ? $sformatf("%h", second_value) : "none    ", errors == 0 ? "PASS" : "FAIL");
   endtask
 
+  // tree part: DEPTH written so that no split is allowed, with a CTU offered from the first cycle after rst_n
+  localparam logic [5:0] DEPTH_ADDRESS = 6'h06;
+  localparam logic [31:0] NO_SPLIT = 32'h00FF_FFFF;
+  localparam logic [63:0] LEAF_CODES = 64'h7FFF_FFFF_FFFF_FFF8;
+  localparam int HOLDOFF = 15;
+  localparam int TREE_LIMIT = 6000;
+
+  // coarse where the write is served after the reset, every quarter from there on
+  localparam int TREE_END = 85;
+  localparam int COARSE_END = 40;
+  localparam int COARSE_STEP = 4;
+
+  typedef logic [65:0] beat_t;
+  typedef beat_t tree_t [$];
+
+  int clock_count = 0;
+  realtime edge_time = 0.0;
+
+  always @(posedge clk) begin
+    clock_count++;
+    edge_time = $realtime;
+  end
+
+  // CTU content
+  // The originals are a checkerboard, so no square is flat. The top-left 64x64 picks candidate 1 and the rest
+  // candidate 0, so the root is not uniform, and its leaf carries the penalty and loses to a split.
+  function automatic logic [639:0] block(int offset);
+    logic [639:0] value;
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < 8; c++)
+        value[10 * (8 * r + c) +: 10] = 10'(((r + c) % 2 == 1 ? 600 : 200) + offset);
+    return value;
+  endfunction
+
+  function automatic int candidate_count(int index);
+    return index < 64 ? 2 : 1;
+  endfunction
+
+  function automatic int candidate_offset(int index, int number);
+    if (index >= 64) return 10;
+    return number == 0 ? 40 : 20;
+  endfunction
+
+  logic [639:0] original = block(0);
+  int deadline = 0;
+  int original_edge = 0;
+  realtime original_time = 0.0;
+  tree_t tree;
+  int low_acks = 0;
+  int bound_positions = 0;
+
+  // stream sources, driven at the falling edge of clk
+  // A beat is taken at the next rising edge when ready is 1 at the falling edge, because ready only changes
+  // right after a rising edge.
+  task automatic send_originals(logic [7:0] tag);
+    bit taken;
+    original_edge = 0;
+    for (int index = 0; index < 256; index++) begin
+      orig_data = original;
+      orig_first = index == 0;
+      orig_ctu = tag;
+      orig_valid = 1'b1;
+      do begin
+        taken = orig_ready === 1'b1;
+        @(negedge clk);
+      end while (!taken && clock_count < deadline);
+      if (!taken) begin
+        fail($sformatf("original %0d not taken", index));
+        break;
+      end
+      if (index == 0) begin
+        original_edge = clock_count;
+        original_time = edge_time;
+      end
+    end
+    orig_valid = 1'b0;
+    orig_first = 1'b0;
+  endtask
+
+  task automatic send_candidates(logic [7:0] tag);
+    bit taken = 1'b1;
+    for (int index = 0; index < 256 && taken; index++)
+      for (int number = 0; number < candidate_count(index) && taken; number++) begin
+        pred_data = block(candidate_offset(index, number));
+        pred_first = index == 0 && number == 0;
+        pred_last = number == candidate_count(index) - 1;
+        pred_ctu = tag;
+        pred_valid = 1'b1;
+        do begin
+          taken = pred_ready === 1'b1;
+          @(negedge clk);
+        end while (!taken && clock_count < deadline);
+        if (!taken) fail($sformatf("candidate %0d of original %0d not taken", number, index));
+      end
+    pred_valid = 1'b0;
+    pred_first = 1'b0;
+    pred_last = 1'b0;
+  endtask
+
+  // tree_ready stays 1, so every beat seen at a falling edge is taken at the next rising edge
+  task automatic collect_tree();
+    tree.delete();
+    while (clock_count < deadline) begin
+      @(negedge clk);
+      if (tree_valid !== 1'b0 && tree_valid !== 1'b1) begin
+        fail("tree_valid is unknown");
+        return;
+      end
+      if (tree_valid) begin
+        tree.push_back({tree_first, tree_last, tree_data});
+        if (tree_last) return;
+      end
+    end
+    fail($sformatf("no complete tree %0d clk cycles after the CTU was offered", TREE_LIMIT));
+  endtask
+
+  task automatic run_ctu(logic [7:0] tag);
+    @(negedge clk);
+    deadline = clock_count + TREE_LIMIT;
+    fork
+      send_originals(tag);
+      send_candidates(tag);
+      collect_tree();
+    join
+  endtask
+
+  function automatic bit same_tree(tree_t left, tree_t right);
+    if (left.size() != right.size()) return 1'b0;
+    foreach (left[beat])
+      if (left[beat] !== right[beat]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string show_tree(tree_t value);
+    string text = "";
+    foreach (value[beat]) text = {text, $sformatf(" %b%b:%h", value[beat][65], value[beat][64], value[beat][63:0])};
+    return text;
+  endfunction
+
+  // references
+  tree_t written_tree;
+  tree_t reset_tree;
+
+  task automatic reference(bit written);
+    logic [31:0] value;
+    realtime acked;
+    bit done;
+    errors = 0;
+    reset_both();
+    if (written) begin
+      access(1'b1, DEPTH_ADDRESS, NO_SPLIT, value, acked, done);
+      repeat (4) @(posedge cfg_clk);
+    end
+    run_ctu(written ? 8'hF1 : 8'hF0);
+
+    if (written) begin
+      written_tree = tree;
+      if (tree.size() != 2 || tree[0][65:64] !== 2'b10 || tree[0][63:24] !== '0 || tree[1] !== {2'b01, LEAF_CODES})
+        fail({"written DEPTH does not give a header of CTU 0 and one leaf code:", show_tree(tree)});
+    end else begin
+      reset_tree = tree;
+      if (tree.size() < 2 || tree[0][65:64] !== 2'b10 || tree[0][63:24] !== '0 || tree[1][2:0] === 3'd0)
+        fail({"reset DEPTH does not give a header of CTU 0 and a split root:", show_tree(tree)});
+    end
+
+    if (errors == 0) passed++;
+    else failed++;
+    $display("%-16s reference, %s, %0d beats, root code %0d  %s", "DEPTH", written ? "written" : "reset  ",
+             tree.size(), tree.size() > 1 ? int'(tree[1][2:0]) : -1, errors == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // One position: rst_n falls a given number of quarter clk cycles after the rise of cfg_req of the DEPTH write
+  // and stays low for a given number of clk cycles, and the CTU is offered from the first falling edge of clk
+  // after the reset pulse. The written DEPTH must reach the tree when rst_n fell before cfg_ack and cfg_ack rose
+  // before original 0 was taken. The configuration slot allows either tree otherwise.
+  task automatic tree_position(int quarters, int pulse);
+    logic [31:0] value;
+    realtime write_acked, offset, rise_time;
+    bit write_done, pulse_done, open, bound, is_written, is_reset;
+    int rise_count, edges;
+    string relation;
+
+    errors = 0;
+    reset_both();
+    offset = real'(quarters) * CLK_PERIOD / 4.0;
+    pulse_done = 1'b0;
+    rise_count = 0;
+
+    fork
+      begin
+        wait (cfg_req === 1'b1);
+        #(offset);
+        rst_n = 1'b0;
+        #(real'(pulse) * CLK_PERIOD);
+        rst_n = 1'b1;
+        rise_time = $realtime;
+        rise_count = clock_count;
+        pulse_done = 1'b1;
+      end
+      access(1'b1, DEPTH_ADDRESS, NO_SPLIT, value, write_acked, write_done);
+      begin
+        wait (pulse_done);
+        run_ctu(8'(quarters));
+      end
+    join
+
+    // original 0 must be taken while the clk side still holds requests off
+    edges = original_edge - rise_count;
+    if (original_edge == 0) fail("original 0 was not taken");
+    else if (edges > HOLDOFF)
+      fail($sformatf("original 0 taken at clk edge %0d after rst_n rose, later than %0d", edges, HOLDOFF));
+
+    open = write_acked > 0.0 && fall_time < write_acked;
+    bound = open && original_edge != 0 && write_acked < original_time;
+    is_written = same_tree(tree, written_tree);
+    is_reset = same_tree(tree, reset_tree);
+    if (tree.size() != 0 && !is_written && !is_reset)
+      fail({"tree matches neither reference:", show_tree(tree)});
+    if (bound && is_reset) fail("tree shows the reset DEPTH, though cfg_ack rose before original 0 was taken");
+    if (open && write_acked < rise_time) low_acks++;
+    if (bound) bound_positions++;
+
+    if (errors == 0) passed++;
+    else failed++;
+    relation = write_acked == 0.0 ? "no ack            " : !open ? "acked             " :
+               bound ? "open, ack first   " : "open, orig 0 first";
+    $display("%-16s pulse %2d  offset %2d/4 clk %6.3f ns  fall-ack %s  %s  original 0 at edge %2d  tree %s  %s",
+             "DEPTH", pulse, quarters, offset,
+             write_acked > 0.0 ? $sformatf("%8.3f ns", fall_time - write_acked) : "    none   ", relation, edges,
+             is_written ? "written" : is_reset ? "reset  " : "other  ", errors == 0 ? "PASS" : "FAIL");
+  endtask
+
+  function automatic string part_argument();
+    string value = "reads";
+    void'($value$plusargs("part=%s", value));
+    return value;
+  endfunction
+
+  string part = part_argument();
+
   initial begin
-    $display("reset_write: LANES %0d, clk %0.3f ns, cfg_clk %0.3f ns from %0d ps", LANES, CLK_PERIOD, CFG_PERIOD,
-             cfg_phase_ps);
-    for (int index = 0; index < REGISTERS; index++)
-      for (int quarters = 0; quarters < POSITIONS; quarters++)
-        position(index, quarters);
+    $display("reset_write: %s, LANES %0d, clk %0.3f ns, cfg_clk %0.3f ns from %0d ps", part, LANES, CLK_PERIOD,
+             CFG_PERIOD, cfg_phase_ps);
+    if (part == "reads") begin
+      for (int index = 0; index < REGISTERS; index++) begin
+        for (int quarters = 0; quarters < POSITIONS; quarters++)
+          position(index, quarters, PULSE);
+        for (int quarters = 0; quarters < POSITIONS; quarters += LONG_STEP)
+          position(index, quarters, LONG_PULSE);
+      end
+    end else if (part == "trees") begin
+      reference(1'b0);
+      reference(1'b1);
+      for (int quarters = 0; quarters < TREE_END; quarters += quarters < COARSE_END ? COARSE_STEP : 1)
+        tree_position(quarters, PULSE);
+      for (int quarters = 0; quarters < TREE_END; quarters += LONG_STEP)
+        tree_position(quarters, LONG_PULSE);
+
+      // the sweep must reach the positions that the write-back is for
+      if (low_acks > 0 && bound_positions > 0) passed++;
+      else failed++;
+      $display("%-16s %0d positions with cfg_ack while rst_n was low, %0d with cfg_ack before original 0  %s",
+               "DEPTH", low_acks, bound_positions, low_acks > 0 && bound_positions > 0 ? "PASS" : "FAIL");
+    end else begin
+      $fatal(1, "reset_write: unknown part %s", part);
+    end
+
+    // the limit on cfg_ack in the clk reset must have been met at least once
+    if (reset_acks > 0) passed++;
+    else failed++;
+    $display("reset_write: %0d cfg_ack rises in a clk reset, latest %0.3f ns after rst_n fell, %0d within %0.3f ns %s",
+             reset_acks, latest_reset_ack, near_acks, RESET_ACK_NEAR,
+             $sformatf("of the %0.3f ns limit  %s", RESET_ACK_LIMIT, reset_acks > 0 ? "PASS" : "FAIL"));
     $display("reset_write: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "reset_write: %0d positions failed", failed);
     $finish;

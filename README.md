@@ -48,7 +48,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - The plan puts every cost bank within about 60 um of the evaluator. With the rows along both edges of the 179 um arm, the row centres lie 135 um apart, so no placement meets that for both rows.
 - The six-cycle parent bound is enumerated only for walks with early termination off and depth limits that allow every option; 1,363 parents meet it with no margin. Other settings rest on the RTL assertion.
 - Early termination no longer shortens the walk, since the walker sends every state; it changes only the options compared.
-- The five surviving mutants are argued to be invisible at the ports in the specification, section "Verification", and not tested.
+- The four surviving mutants are argued to be invisible at the ports in the specification, section "Verification", and not tested.
 - The rtl check compares the statistics fields and the evaluator's window registers through their fan-out, because synthesis renames their bits by a flat index and drops constant ones (`[[retimed]]` in `signoff/arno_sda.toml`).
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
@@ -76,11 +76,12 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
 | `tb/run_bench_cases` | the bench built by hand: random starts in which no RTL assertion may fire, and the bad cases of `tests/cases/bench_*`, each of which must fail as its file says |
+| `tb/run_reset_write` | directed bench of register writes across a `clk` reset, reads and a CTU's tree after the reset; `--cases` runs it on the bad RTL of `tests/cases/reset_write_*`, each of which must fail |
 | `tb/run_activity_probe` | the share of `clk` edges at which each clock gate is open and each SRAM enabled, on the workload |
 | `scripts/power_estimate DB` | workload power of a placed or clock-tree database by cause and unit (gate-level activity, placement parasitics at TT) |
 | `make signoff` | every stage from a clean checkout, then `scripts/run_signoff`: `signoff run signoff/arno_sda.toml` and the project's own checks of the layout (scan shift, four-state reset, clock tree, SLVT share and utilization, IR maps, floorplan and grid targets, the fault cases of the own checks); `RELEASE=1` adds `--release`, where nothing may be open, `RECORD=1` writes `runs/signoff.csv` |
 
-`build/` holds every result and is not committed. `.ci/run` is the landing check and the project's test command: the model checks, `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement (those groups read only the RTL and the bench), `signoff run --early` on the placed database, the floorplan, scan and grid targets (`make check-floorplan`) and `scripts/check_layout` on the placed database. The clock tree, routing and the own checks of the layout, with `tests/run_check_faults` showing each of them failing on a bad input, run in `make signoff`. Every flow stage runs at `FLOW_THREADS` = 12 threads whatever `NUM_CORES` is, and each stage's content stamp holds that count, so a build from an empty `build/` repeats the last; `NUM_CORES` sets only the views' sessions and the sign-off's jobs.
+`build/` holds every result and is not committed. `.ci/run` is the landing check and the project's test command: the model checks, the directed bench of register writes across a `clk` reset with its bad cases (`tb/run_reset_write`, `tb/run_reset_write --cases`), `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement (those groups read only the RTL and the bench), `signoff run --early` on the placed database, the floorplan, scan and grid targets (`make check-floorplan`) and `scripts/check_layout` on the placed database. The clock tree, routing and the own checks of the layout, with `tests/run_check_faults` showing each of them failing on a bad input, run in `make signoff`. Every flow stage runs at `FLOW_THREADS` = 12 threads whatever `NUM_CORES` is, and each stage's content stamp holds that count, so a build from an empty `build/` repeats the last; `NUM_CORES` sets only the views' sessions and the sign-off's jobs.
 
 ## Documents
 
