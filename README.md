@@ -4,7 +4,7 @@ Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder co
 
 ![Routed design at W = 268.974 um (route-9): the cost banks stand in two rows along the west arm's edges, the statistics memories in its east part](doc/images/layout.png)
 
-The picture shows the final routed database of route-9, the Release 1.2 candidate rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. The target table below is still route-5g's, Release 1.1, except where route-9 or route-8 is named.
+The picture shows the final routed database of route-9, rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. route-9 is built from the RTL before the register port's change of commit `3d00b25`, so it is not a layout of the present RTL. The target table below is still route-5g's, Release 1.1, except where route-9 or route-8 is named.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures come from the runs named; `runs/runs.rst` lists them. route-5g is the la
 
 RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps, and lists the changes made since, each with its reason.
 
-The RTL changed after Release 1.1 for power (`runs/rtl_freeze.rst`, `runs/power.rst`): the figures above are route-5g's, built from the RTL of commit `4edf688`, and no layout of the current RTL has been routed or signed off yet.
+The RTL changed after Release 1.1 for power (`runs/rtl_freeze.rst`, `runs/power.rst`), and again at commit `3d00b25`, where the register port keeps a write that is open when `rst_n` falls (`runs/rtl_freeze.rst`). The figures above are route-5g's, built from the RTL of commit `4edf688`, or route-9's, built from the RTL before `3d00b25`. No layout of the present RTL has been routed or signed off yet.
 
 Release 1.1 is route-5g, signed off by its release run (`make signoff RELEASE=1` at commit `8023862`): `SIGNOFF PASS arno_sda: 29 passed`, with `signoff/pending` empty (`runs/release.rst`). Its sign-off run (`RECORD=1`, at commit `344f8d5`) ended `SIGNOFF PASS arno_sda: 28 passed` and wrote `runs/signoff.csv`. The project's own checks passed 10 of 10 in both runs, with the same figures: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.0%), floorplan 14/14 (utilization judged on the placed database, 55.5%), clock tree 12/12 (every clock-network pin within 60 ps in both modes at every corner, worst 53.0 ps at SS), shift coverage 3/3, the fault cases of the own checks 6/6, IR maps and bump currents written (up to 26.0 mA a bump at workload, 32.4 mA at 1.25 times).
 
