@@ -118,7 +118,7 @@ Each reset is active low and asynchronous at the port, and passes through a two-
    =============  ===========  ====================  ================================================================
    reset          clock        minimum length        effect when asserted alone
    =============  ===========  ====================  ================================================================
-   ``rst_n``      ``clk``      8 ``clk`` cycles      Clears the stream state, both CTUs in flight, a tree being sent (it is not completed, and the next tree starts with a header), the registers and the CTU counters. The streams then realign. A register request whose ``cfg_ack`` has not risen when ``rst_n`` falls stays open and is served after the reset ends, once the ``clk`` side's hold-off of 15 cycles has passed. A write is in place when its ``cfg_ack`` rises, and it may be performed more than once with the same value.
+   ``rst_n``      ``clk``      8 ``clk`` cycles      Clears the stream state, both CTUs in flight, a tree being sent (it is not completed, and the next tree starts with a header), the registers and the CTU counters. The streams then realign. A register request whose ``cfg_ack`` has not risen when ``rst_n`` falls stays open and is served after the reset ends, once the ``clk`` side's hold-off of 15 cycles has passed. Such a write holds for every read and every CTU after its ``cfg_ack``, and it may be performed more than once with the same value.
    ``cfg_rst_n``  ``cfg_clk``  8 ``cfg_clk`` cycles  Clears the register port. An open request ends without an acknowledge, and a write that it carried may or may not have been performed. The registers and the CTUs in flight are untouched.
    both           each         the longer one        Each domain as above, in either order and with any overlap.
    =============  ===========  ====================  ================================================================

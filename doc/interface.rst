@@ -224,7 +224,7 @@ The register port is a four-phase request and acknowledge handshake in the ``cfg
 
 The block performs each request once, at one rising edge of ``clk`` after the rise of ``cfg_req`` and before the rise of ``cfg_ack``. Only a ``clk`` reset during the request, or in the first two ``cfg_clk`` cycles after ``cfg_ack`` of a write, can make it perform the request again (see "Resets"). Requests are performed one at a time in the order of their handshakes, so a read that starts after the ``cfg_ack`` of a write to the same read-write register returns the written value unless a ``clk`` reset acts in between. A read returns every field of the register from one ``clk`` cycle. ``cfg_ack`` and ``cfg_rdata`` hold for as long as ``cfg_req`` stays 1 after ``cfg_ack``, and no further access is made.
 
-A request is served only while both domains are out of reset, and the ``clk`` side serves none in the first 15 cycles after its reset ends. The ``cfg_clk`` side sees ``rst_n`` through a synchronizer of its own, and an acknowledge completes a request only if it has been seen at 0 since ``rst_n`` was last seen low, so an acknowledge that a ``clk`` reset cut short never raises ``cfg_ack``. The 15-cycle hold-off makes sure that the ``cfg_clk`` side sees the acknowledge at 0 after the reset. Because ``rst_n`` takes two ``cfg_clk`` edges to be seen, ``cfg_ack`` can still rise in the first two ``cfg_clk`` cycles after ``rst_n`` falls, from an acknowledge sent before the fall. For that case a write keeps its request up for two ``cfg_clk`` cycles after its ``cfg_ack``, until ``rst_n`` has been sampled at the edge of that ``cfg_ack``. If ``rst_n`` was low there, the request stays up through the ``clk`` reset, the ``clk`` side puts the write back in the first cycle after its reset ends, before any beat can be taken, and serves it once more without a second ``cfg_ack``. A write whose request is open when ``rst_n`` falls is therefore in place when its ``cfg_ack`` rises, and applies to every CTU whose original 0 is taken after that ``cfg_ack``. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0, and 0 after a write. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
+A request is served only while both domains are out of reset, and the ``clk`` side serves none in the first 15 cycles after its reset ends. The ``cfg_clk`` side sees ``rst_n`` through a synchronizer of its own, and an acknowledge completes a request only if it has been seen at 0 since ``rst_n`` was last seen low, so an acknowledge that a ``clk`` reset cut short never raises ``cfg_ack``. The 15-cycle hold-off makes sure that the ``cfg_clk`` side sees the acknowledge at 0 after the reset. Because ``rst_n`` takes two ``cfg_clk`` edges to be seen, ``cfg_ack`` can still rise in the first two ``cfg_clk`` cycles after ``rst_n`` falls, from an acknowledge sent before the fall. For that case a write keeps its request up for two ``cfg_clk`` cycles after its ``cfg_ack``, until ``rst_n`` has been sampled at the edge of that ``cfg_ack``. If ``rst_n`` was low there, the request stays up through the ``clk`` reset, the ``clk`` side puts the write back in the first cycle after its reset ends, before any beat can be taken, and serves it once more without a second ``cfg_ack``. A write whose request is open when ``rst_n`` falls therefore holds for every read that starts after its ``cfg_ack`` and applies to every CTU whose original 0 is taken after that ``cfg_ack``. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0, and 0 after a write. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
 
 Registers
 ^^^^^^^^^
@@ -315,7 +315,7 @@ Each reset is asserted and released asynchronously at the port and passes throug
      - effect
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - Clears the ``clk`` domain: stream state, both CTUs in flight, a tree being sent (it is not completed; the next tree starts with a header), the registers to their reset values and the CTU counters. The streams then realign. A register request whose ``cfg_ack`` has not risen when ``rst_n`` falls stays open and is served after the reset ends (see "Register port"). A write is in place when its ``cfg_ack`` rises, and it may be performed more than once with the same value.
+     - Clears the ``clk`` domain: stream state, both CTUs in flight, a tree being sent (it is not completed; the next tree starts with a header), the registers to their reset values and the CTU counters. The streams then realign. A register request whose ``cfg_ack`` has not risen when ``rst_n`` falls stays open and is served after the reset ends (see "Register port"). Such a write holds for every read and every CTU after its ``cfg_ack``, and it may be performed more than once with the same value.
    * - ``cfg_rst_n``
      - 8 cycles of ``cfg_clk``
      - Clears the ``cfg_clk`` domain. An open request ends without an acknowledge; a write it carried may or may not have been performed. A ``cfg_req`` still at 1 when the reset ends is a new request. It is served again, and the requester must hold it until its ``cfg_ack``. The registers and the CTUs in flight are untouched.

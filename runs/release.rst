@@ -1,7 +1,46 @@
 Releases
 ========
 
-Release 1.1 (route-5g) is the current release. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+Release 1.1 (route-5g) is the current release. route-10, the first build of the present RTL, is not finished. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+
+Layout of the present RTL (route-10, not finished)
+--------------------------------------------------
+
+route-9 is built from the RTL before commit ``3d00b25``, which changed the register port so that a write open when ``rst_n`` falls is kept (``runs/rtl_freeze.rst``). So it is not a layout of the present RTL, and Release 1.2 needs a new build of it. route-10 is that build: ``make cts`` and then ``make gds`` (``NUM_CORES=12``, 12 threads in every stage) from an empty ``build/`` in the checkout, with the content of commit ``4aeddde``. That commit also changes two stages of the flow, each aimed at one cause of route-8's and route-9's second full detailed route:
+
+- The global-route stage repairs data slew to 20% under Liberty's limit, where it had 10%, and data nets to 40 loads. route-8 and route-9 left the first route with a data pin at 104% and 107% of the limit, and route-7's two worst data nets were placement buffers' nets of 78 and 82 loads that read 1.3 and 1.7 times slower on extraction than on the global route's estimates (``runs/eco.rst``).
+- The clock repairs give a buffer that a move left over the limit a repeater in front of it, instead of moving it midway again. route-9's SRAM clock driver on ``delaynet_40_clk`` was moved in every round and ended at 73.3 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 12 min
+     - 110,977 cells, 16,053 of them SLVT (the RTL before ``3d00b25``, synthesized again on this machine: 109,859 cells, 20,508 SLVT)
+   * - floorplan and placement (place-9)
+     - 44 min
+     - -1.0 ps, SLVT 9.5% of 112,354 cells
+   * - clock tree (cts-12)
+     - 1 h 46 min
+     - -22.3 ps, -1.28 ns, hold +6.2 ps at SS and +4.8 ps at FF, 125,678 cells (cts-11: -11.7 ps, 26 min)
+   * - clock repairs and balance (``5_0_clock``)
+     - 22 min
+     - three rounds: 39, 8 and 1 repeaters, the SRAM clock drivers of banks 0 to 2 and 4 to 7 and of both statistics memories behind repeaters; the register tree's root hung on ``delaynet_41_clk`` through ``grt_balbuf``, port registers within 36.5 ps of their mean at SS on the estimates (route-9: 40.6 ps); ``delaynet_40_clk`` at 67.7 ps after the stage (route-9: 96.6 ps)
+   * - global route and repair (``5_1_grt``)
+     - 43 min
+     - no overflow, 967,134 um; on the first route's estimates -127.5 ps and -32.4 ns; slew and fanout repair 341 buffers on 231 nets, bounded setup repair to -47.5 ps, 737 hold buffers, 3,690 cells to SLVT in 9 rounds of swaps, 121 buffers before short hold endpoints; the stage's report -24.9 ps, -0.56 ns, hold +5.7 ps at SS and -1.1 ps at FF, SLVT 15.6%, 126,950 cells (grt-12: -10.4 ps, -0.04 ns, 124,746 cells)
+   * - detailed route (``5_2_route``)
+     - started at 22:06
+     - still running when the session ended
+
+The clock tree took four times as long as cts-11 and ended 10.6 ps worse. The likely cause lies in synthesis, though no run has shown it: ABC maps the whole design for delay at the 943 ps period with all three threshold voltages, and after the register port's small change it put 4,455 fewer cells on SLVT and 5,910 more on RVT (most of them XNOR2, OA21, AO21 and MAJ cells), 1,118 cells and 132 um2 more in all. The flow's later stages then had more to repair. Both netlists are from the same tools on this machine, so the difference is ABC's response to the changed netlist, not a change of tools.
+
+In ``5_0_clock`` the last repeater, ``grt2_clkrep_7`` in front of the two statistics memories' clock drivers, still read 83.0 ps at its input in the third round, and no repeater could be placed before it: ``clock_midpoint`` searches only the straight line from the net's driver, about 100 um away, and every point on it lies in a macro's halo or off the rows. A search along the two L-shaped paths may find room; it was not tried, and ``flow/repairs.tcl`` was left as it was while this build ran, since it is an input of its later stages.
+
+The build was still in its detailed route when this record was written (see the table), so route-10 has no detailed route, no GDS and no sign-off here. Its first figures are in ``runs/runs.rst`` (place-9, cts-12 and the rows after them). The present RTL passed the sign-off groups that do not need a layout: lock, design, bench 16/16 with the locked bench's restored check, coverage and mutants at commit ``3d00b25``, and, with place-9's database named as the configuration's ``files.odb``, gatesim 24/24, equiv 6/6 and crossings 8/8 (``tb/pending`` keeps gatesim until a routed netlist exists).
 
 Release 1.2 candidate (route-9)
 -------------------------------

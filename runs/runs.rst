@@ -420,3 +420,30 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 
      - ``release.rst``
+   * - place-9
+     - synthesis, floorplan and placement of commit ``4aeddde`` (the register port's change of ``3d00b25`` and the flow changes of ``4aeddde``) from an empty ``build/``, 12 threads, beside bench runs: 110,977 cells after synthesis (109,859 for the RTL before it on the same tools), synthesis 12 min, placement 42 min; SLVT 9.5%, 55.2% of the L; early sign-off 5/5, floorplan 14/14, layout 3/3, scan shift 16/16, four-state 12/12 on the synthesized netlist; gatesim 24/24, equiv 6/6 and crossings 8/8 with this database as the configuration's ``files.odb``
+     - -1.0
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - cts-12
+     - clock tree of place-9, 1 h 46 min (cts-11: 26 min): 4_1_tree read -157.0 ps and -46.5 ns with 1,173 endpoints failing, the bounded setup repair ran about 670 iterations, the hold repair added 8,821 buffers (worst -103.6 ps at a scan input at the start); 125,678 cells
+     - -22.3
+     - -1.28
+     - +4.8
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - grt-13
+     - ``5_0_clock`` of cts-12 (three rounds of clock repairs: 39, 8 and 1 repeaters; the register tree's root on ``delaynet_41_clk`` through ``grt_balbuf``, port registers within 36.5 ps of their mean; ``delaynet_40_clk`` at 67.7 ps after the stage), 22 min, and the global-route stage with data slew repaired to 20% under the limit and data nets to 40 loads (341 buffers), 43 min; 126,950 cells (commit ``4aeddde``)
+     - -24.9
+     - -0.56
+     - -1.1
+     - 0
+     - 
+     - 
+     - ``release.rst``

@@ -38,7 +38,9 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet. route-9, route-8's build rebuilt from `5_0_clock` on at commit `54eb1f9`, passed its sign-off run (`make signoff RECORD=1` in the checkout at commit `9a24285`): `SIGNOFF PASS arno_sda: 28 passed`, with `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW on the workload against 66 mW, setup +0.772 ps and hold +5.438 ps at the worst corner and mode, and `runs/signoff.csv` holds its figures (`runs/release.rst`). route-8 had failed on port skew (72.8 ps): the builder's ungated register tree stood 43.7 ps after the gated registers, and `5_0_clock` now hangs that tree's root on the delay-chain tap that puts the port registers nearest their mean. But the project's clock-tree check fails on route-9 (6 of 12): one SRAM clock driver's input, `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` on `delaynet_40_clk`, reads 73.3 ps at SS, 71.6 ps at TT and 72.7 ps at FF against 60 ps, since the clock repairs move that driver, hung on the delay chain about 100 um away, midway towards its gate in every round instead of cutting its input wire. What is left for the release: that repair, a rebuild from the stage that it changes, a `RECORD=1` sign-off of it, then one `make signoff RELEASE=1` from an empty `build/` at one commit (about 4 h 50 min to the GDS at route-9's stage times, then about 70 min of sign-off), and the IR maps, bump currents, integration tables and views of the released layout. route-8 (commit `6574572`, from empty): SIGNOFF FAIL on `clocks` only; its own checks and figures are in `runs/release.rst`.
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet, and no layout of the present RTL exists. route-9 (commit `54eb1f9`) passed its sign-off run (`make signoff RECORD=1` at commit `9a24285`: `SIGNOFF PASS arno_sda: 28 passed`, `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW against 66 mW, setup +0.772 ps, hold +5.438 ps; `runs/signoff.csv` holds its figures), but it is built from the RTL before the register port's change of commit `3d00b25`, and the project's clock-tree check fails on it (6 of 12: `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` at 73.3 ps at SS against 60 ps). route-10, the build of the present RTL with the flow of commit `4aeddde` (data slew repaired to 20% under the limit and data nets to 40 loads on the global route, and a repeater instead of a second move for a clock buffer still over the limit), was started from an empty `build/` and was still running when the session ended: place-9 -1.0 ps, cts-12 -22.3 ps after 1 h 46 min (cts-11: -11.7 ps, 26 min), `5_0_clock` with the port registers within 36.5 ps of their mean and `delaynet_40_clk` at 67.7 ps on its estimates, and the global-route stage at -24.9 ps and -0.56 ns with no overflow (grt-12: -10.4 ps); its detailed route was running at the end (`runs/release.rst`, section "Layout of the present RTL"). After the register port's change ABC put 4,455 fewer cells on SLVT in synthesis, the likely cause of the slower clock tree. What is left for the release: route-10's detailed route, a `RECORD=1` sign-off and then one `make signoff RELEASE=1` from an empty `build/` at one commit, the clock-tree check's last SRAM driver (the repeater search in `flow/repairs.tcl` follows only the straight line from the net's driver and found no free point for `grt2_clkrep_7`), and the IR maps, bump currents, integration tables and views of the released layout.
+- `tb/pending` holds two rows: `*`, as the lock gives it, and `arno_sda:gatesim`, since there is no routed netlist of the present RTL. The bench passed 24 of 24 on its synthesized and placed netlists (place-9, with a copy of the configuration that names the placed database).
+- The register port's `cfg_ack` can still rise while the `clk` side is in reset, in the first two `cfg_clk` cycles after `rst_n` falls, from an acknowledge sent before the fall, since `rst_n` needs two `cfg_clk` edges to reach the port; the write is then put back as the reset ends (the interface document, section "Register port"). `tb/run_reset_write` measures the latest such rise at 7.863 ns against the bound of 8 ns.
 - Hold at FF: route-9's sign-off read +5.438 ps and route-8's +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); route-8 and route-9 went through it (89 and 127 swaps).
 - The repairs' route is a full route of every signal net where it runs: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). The repairs now pass the first route's database on unchanged where it meets every bar that they work to, and the global-route stage repairs toward those bars. On route-7 setup closed on the first route's extraction with swaps alone, but 38 data pins stood over 320 ps (worst 333.9 ps; the global-route stage repairs data pins to 288 ps on its estimates) and one SRAM clock net at 151 ps, so a build from an empty `build/` still held two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
@@ -53,7 +55,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
 - The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
-- CI takes about 23 min against an aim of 20: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
+- CI takes about 25 min against an aim of 20, and was not run in a clean clone at the present commit. The directed bench of register writes and its bad cases add about 2 min (45 s and 64 s from cold in the checkout); in a clean clone of commit `d047408` with an empty HOME both passed, as did the model checks. Before them: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
 
 ## Building
 
