@@ -151,6 +151,9 @@ proc clock_point_free {x y} {
     }
     return 0
 }
+# The straight line is tried first. Where the macros cover all of it, the two Manhattan paths, through the
+# corner (x2, y1) or (x1, y2), are walked at the same fractions of their length, since the wire runs along one
+# of them anyway.
 proc clock_midpoint {x1 y1 x2 y2} {
     for {set step 0} {$step <= 24} {incr step} {
         foreach sign {1 -1} {
@@ -158,6 +161,27 @@ proc clock_midpoint {x1 y1 x2 y2} {
             set x [expr {round($x1 + $t * ($x2 - $x1))}]
             set y [expr {round($y1 + $t * ($y2 - $y1))}]
             if {[clock_point_free $x $y]} { return [list $x $y] }
+        }
+    }
+    set width [expr {abs($x2 - $x1)}]
+    set height [expr {abs($y2 - $y1)}]
+    set length [expr {$width + $height}]
+    if {$length == 0} { return "" }
+    foreach corner {x y} {
+        for {set step 0} {$step <= 24} {incr step} {
+            foreach sign {1 -1} {
+                set run [expr {(0.5 + $sign * $step * 0.02) * $length}]
+                if {$corner eq "x"} {
+                    set along_x [expr {min($run, $width)}]
+                    set along_y [expr {max(0.0, $run - $width)}]
+                } else {
+                    set along_y [expr {min($run, $height)}]
+                    set along_x [expr {max(0.0, $run - $height)}]
+                }
+                set x [expr {round($x1 + ($x2 >= $x1 ? 1 : -1) * $along_x)}]
+                set y [expr {round($y1 + ($y2 >= $y1 ? 1 : -1) * $along_y)}]
+                if {[clock_point_free $x $y]} { return [list $x $y] }
+            }
         }
     }
     return ""
