@@ -95,7 +95,7 @@ cts: $(BUILD)/4_cts.odb
 STAGE_TCL := $(FLOW_TCL) flow/reports.tcl flow/vt_share.tcl
 
 $(STAMP)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb constraints/func.sdc $(STAGE_TCL) flow/clone_gates.tcl flow/cts.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
+	$(call stamp,$(BUILD)/3_place.odb constraints/func.sdc $(STAGE_TCL) flow/clone_gates.tcl flow/repairs.tcl flow/cts.tcl,$(DONT_USE_CELLS) threads=$(FLOW_THREADS))
 
 $(BUILD)/4_cts.odb: $(STAMP)/cts
 	mkdir -p $(LOGS) $(BUILD)/reports

@@ -225,6 +225,29 @@ foreach entry $left { puts "clock slew: still over 45 ps: $entry" }
 detailed_placement
 estimate_parasitics -placement
 
+# A net still over the limit at its driver's largest size has too long a wire for one stage. On cts-12 the
+# ungated register tree's BUFx24 at (118.6, 38.9) um fed leaf buffers up to 94 um away across the macros, at
+# 187 ps on the placement estimates; its registers were clocked 120 ps after the register mean, and the setup
+# and hold repairs below worked on that skew (4_1_tree: -157.0 ps into clock-gate enables, hold -104.6 ps at
+# FF, 8,821 hold buffers, 1 h 46 min), which the clock repairs after global route then took away. The same
+# wire cuts and register clock-pin buffers as there (flow/repairs.tcl) run here on the placement estimates,
+# three rounds at most, before the SRAMs are hung and the timing is repaired.
+source flow/repairs.tcl
+set ::odb_buffers 1
+foreach prefix {cts_ cts2_ cts3_} {
+    set over 0
+    foreach entry [clock_net_slews] {
+        if {[lindex $entry 1] > 45} { incr over }
+    }
+    puts "clock repairs, round $prefix: $over clock nets with a pin over 45 ps"
+    if {$over == 0} break
+    set ::buffer_prefix $prefix
+    split_clock_wires 45 BUFx12f_ASAP7_75t_L
+    buffer_register_clock_pins 45 BUFx4_ASAP7_75t_L
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # On the routed tree an SRAM clocked a buffer later than its registers lost that time on its 240 ps read path
 # (-90 ps into u_tree_output at SS after the tree, where the builder had put eight delay buffers ahead of the
 # ungated registers). Each SRAM's first buffer is moved up the tree, a driver at a time, until the SRAM is
