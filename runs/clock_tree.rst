@@ -184,3 +184,46 @@ The shallower tree costs more in setup and hold than its buffers save, so the st
 cts-9 went on to global route (grt-9): no overflow, 949,527 um of estimated wire, -69.6 ps of setup at SS right after the route and -49.6 ps (-3.24 ns) after the stage's repairs, hold +6.4 ps at SS and +4.7 ps at FF, 124,449 cells. The worst paths end at the evaluator's leaf-queue clock gate. route-5's grt-5 ended at -35.3 ps (``runs/closure.rst``), and its post-route swaps closed setup from there.
 
 The SRAM buffers' climb estimated the parasitics of the whole design after every level, about a minute each, 49 estimates on cts-9 (3 to 6 levels per SRAM). The stage now reads the level that should give the lead from the clock arrivals up the driver chain, moves the buffer in one step to the level below it, and climbs the rest a level at a time as before. Run on place-6 as far as the tree's database (3 threads, beside the trial's detailed route), it put all ten SRAMs at the same levels and latencies as cts-9 (296.3 to 312.4 ps against the register mean of 353.1 ps). A first form that moved straight to the predicted level put two banks a level higher than needed (286.1 and 282.7 ps), 20 ps more lead than the rule asks, which the SRAMs' input paths and gate enables would have paid.
+
+Clock wire cuts before the repairs
+----------------------------------
+
+The first build of the present RTL (route-10, ``runs/release.rst``) spent 1 h 46 min in the clock-tree stage (cts-12), against 26 min for cts-11 on the RTL before it. It was built again from an empty ``build/`` on 2026-12-29 at commit ``7cf28a9``, with the same figures to the tree: synthesis 110,977 cells, placement (place-10) -1.0 ps, and ``4_1_tree`` at -157.0 ps, -46.5 ns, hold -129.6 ps at SS and -104.6 ps at FF (cts-13, the stage with the script of that commit; stopped in its hold repair at 8,229 buffers, after its setup repair had reached -37.4 ps and -4.52 ns at iteration 644).
+
+A probe of cts-13's ``4_1_tree`` (OpenROAD by hand on placement parasitics, both corners, propagated clocks; not committed) read the worst path from ``u_sample_input.phase[1]``, an ungated register clocked at 465 ps, to a clock-gate enable clocked at 231 ps. The register hung on ``clkbuf_leaf_15_clk_regs``, one of 13 loads of the register tree's level-2 net ``clknet_2_3__leaf_clk_regs``: a BUFx24 at (118.6, 38.9) um with leaf buffers up to 94 um away across the macros, 187 ps of slew at the leaf inputs and 248 ps at the statistics memories' trunk buffers. The stage's driver upsizing had left 17 nets over 45 ps at their largest size. The clock repairs after global route (``5_0_clock``) cut such wires, but only after the clock-tree stage had repaired setup and hold against the skew they cause.
+
+``flow/cts.tcl`` now runs those wire cuts and register clock-pin buffers (``flow/repairs.tcl``) on the placement estimates at 45 ps, three rounds at most, right after the driver upsizing and before the SRAM buffers climb the tree (commit ``4c28129``). The stage was run by hand with that script on place-10's database (cts-14, 12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-13 (script of ``7cf28a9``)
+     - cts-14 (wire cuts)
+   * - wire cuts
+     - 
+     - 46 repeaters on 18 nets and 10 buffers moved, then 4 repeaters and 3 moves, then no clock net over 45 ps
+   * - after the tree: setup WNS / TNS at SS
+     - -157.0 ps / -46.5 ns
+     - -132.3 ps / -33.4 ns
+   * - after the tree: hold WNS at SS / FF
+     - -129.6 / -104.6 ps
+     - -78.4 / -61.8 ps
+   * - end of setup repair (about 660 iterations)
+     - -37.4 ps / -4.52 ns at iteration 644
+     - -16.9 ps / -0.75 ns
+   * - end of the stage: setup, hold at SS / FF
+     - stopped in hold repair (cts-12: -22.3 ps / -1.28 ns, +6.2 / +4.8 ps)
+     - -16.9 ps / -1.31 ns, +8.3 / +4.7 ps
+   * - hold buffers, cells, time
+     - (cts-12: 8,821; 125,678; 1 h 46 min)
+     - 7,683; 124,510; 1 h 36 min
+
+The worst path of cts-14's ``4_1_tree`` runs from ``u_tree_output.kid_bank[5]`` (clocked at 395 ps) through a net of 17 loads at 204 ps of slew into the enable of cost bank 4's SRAM clock gate, which the SRAM buffers' climb clocks at 225 ps, with 95 ps of setup at that slew. The same path had +128.9 ps on place-10 with ideal clocks. A count on the same database: 4,062 hold endpoints under 5 ps at FF, 2,517 data pins and 1,538 scan inputs, 1,534 of these under -20 ps. So the stage's time now lies in the hold repair and in the setup repair of paths into clocks that the tree puts early.
+
+Two placement changes aimed at those were run beside cts-14 from a copy of the scripts (not committed):
+
+- place-11 gave the placement's repairs the leads of the built tree as ideal clock latencies on the pins: -50 ps at the SRAM clock pins, -130 ps at the SRAMs' clock gates and -90 ps at the other 129 clock gates (figures read off cts-14). With the SRAM figures alone, a probe of place-10 read -74.5 ps. Placement took 38 min and ended at -12.5 ps and -0.13 ns against the latencies; its tree with the wire cuts (cts-15; 49, 5 and 0 repeaters) read -166.4 ps, -29.6 ns and hold -130.7 ps at SS and -89.6 ps at FF after the tree, no better than cts-14 on the worst paths.
+- place-12 also stitched the scan chains by clock gate: the flops of each gate (131 groups with the ungated ones of each clock) kept together, the groups in the hilbert order of their centres, so that neighbours on a chain share their clock. Placement took 40 min and ended at -18.9 ps and -0.60 ns against the latencies. Its tree with the wire cuts (cts-16) read -164.7 ps, -43.3 ns and hold -89.4 ps at SS and -62.7 ps at FF after the tree: against cts-15, which differs from it only in the chains, hold after the tree was 41 ps better at SS and 27 ps better at FF, and setup TNS 13.7 ns worse. Its repairs were stopped with the session, so the stage's time and end figures with the grouped chains are not known.
+
+Neither trial went into the flow: place-11 gave nothing on the worst paths, and place-12's gain in hold after the tree has no measured end of the stage behind it.

@@ -36,11 +36,13 @@ route-9 is built from the RTL before commit ``3d00b25``, which changed the regis
      - started at 22:06
      - still running when the session ended
 
-The clock tree took four times as long as cts-11 and ended 10.6 ps worse. The likely cause lies in synthesis, though no run has shown it: ABC maps the whole design for delay at the 943 ps period with all three threshold voltages, and after the register port's small change it put 4,455 fewer cells on SLVT and 5,910 more on RVT (most of them XNOR2, OA21, AO21 and MAJ cells), 1,118 cells and 132 um2 more in all. The flow's later stages then had more to repair. Both netlists are from the same tools on this machine, so the difference is ABC's response to the changed netlist, not a change of tools.
+The clock tree took four times as long as cts-11 and ended 10.6 ps worse. After the register port's small change ABC put 4,455 fewer cells on SLVT and 5,910 more on RVT (most of them XNOR2, OA21, AO21 and MAJ cells), 1,118 cells and 132 um2 more in all; both netlists are from the same tools on this machine. ABC's delay target is not the lever: the synthesis with ``ABC_CLOCK_PERIOD_IN_PS`` at 850 instead of 943 gave a netlist identical to the byte (2026-12-29), since the flow's ABC script maps with ``&nf`` and ``&if`` and does not read it. A probe of the rebuilt tree found the stage's own cause, a register-tree wire of 94 um at 187 ps of slew, which ``flow/cts.tcl`` now cuts before its repairs (``runs/clock_tree.rst``, section "Clock wire cuts before the repairs").
 
-In ``5_0_clock`` the last repeater, ``grt2_clkrep_7`` in front of the two statistics memories' clock drivers, still read 83.0 ps at its input in the third round, and no repeater could be placed before it: ``clock_midpoint`` searches only the straight line from the net's driver, about 100 um away, and every point on it lies in a macro's halo or off the rows. A search along the two L-shaped paths may find room; it was not tried, and ``flow/repairs.tcl`` was left as it was while this build ran, since it is an input of its later stages.
+In ``5_0_clock`` the last repeater, ``grt2_clkrep_7`` in front of the two statistics memories' clock drivers, still read 83.0 ps at its input in the third round, and no repeater could be placed before it: ``clock_midpoint`` searches only the straight line from the net's driver, about 100 um away, and every point on it lies in a macro's halo or off the rows. Commit ``7cf28a9`` adds a search along the two L-shaped paths. A probe of ``5_0_clock`` with it on cts-12's database (4 threads, run by hand after route-10's ``5_1_grt`` was built) placed ``grt3_clkrep_1`` at (111.9, 71.7) um for that driver, left no clock net over 55 ps after the stage and put the port registers within 32.0 ps of their mean at SS; it was not in route-10's build.
 
 The build was still in its detailed route when this record was written (see the table), so route-10 has no detailed route, no GDS and no sign-off here. Its first figures are in ``runs/runs.rst`` (place-9, cts-12 and the rows after them). The present RTL passed the sign-off groups that do not need a layout: lock, design, bench 16/16 with the locked bench's restored check, coverage and mutants at commit ``3d00b25``, and, with place-9's database named as the configuration's ``files.odb``, gatesim 24/24, equiv 6/6 and crossings 8/8 (``tb/pending`` keeps gatesim until a routed netlist exists).
+
+The detailed route was stopped with the session, and the build folder did not survive it. On 2026-12-29 the build was made again from an empty ``build/`` at commit ``7cf28a9`` (``make synth``, ``make place``, ``make gds``, ``NUM_CORES=12``): synthesis (12 min) and placement (47 min, place-10) gave place-9's figures and cell counts exactly, and the clock tree's first step gave cts-12's. That clock-tree stage (cts-13) was stopped in its hold repair for the stage of commit ``4c28129`` (cts-14), run by hand on place-10's database and taken into the build with its content stamp; ``make gds`` went on from ``5_0_clock``. The figures of that route (route-11) are in ``runs/runs.rst``. It was not finished in that session either: with the clock-tree stage at 1 h 36 min, the chain from an empty ``build/`` to the GDS takes about five hours and a half, and the sign-off run about an hour more.
 
 Release 1.2 candidate (route-9)
 -------------------------------

@@ -447,3 +447,84 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - 
      - ``release.rst``
+   * - place-10
+     - synthesis, floorplan and placement of commit ``7cf28a9`` from an empty ``build/`` (the build folder of route-10 was lost), 12 threads: place-9's figures and cell counts exactly; synthesis 12 min, floorplan and placement 47 min
+     - -1.0
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - cts-13
+     - clock tree of place-10 with the script of ``7cf28a9``: ``4_1_tree`` as cts-12 (-157.0 ps, -46.5 ns, hold -104.6 ps at FF); setup repair to -37.4 ps at iteration 644; stopped in its hold repair at 8,229 buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - cts-14
+     - clock tree of place-10 with the clock wire cuts on the placement estimates (commit ``4c28129``), run by hand, 1 h 36 min: ``4_1_tree`` -132.3 ps, -33.4 ns, hold -61.8 ps at FF; 7,683 hold buffers; 124,510 cells
+     - -16.9
+     - -1.31
+     - +4.7
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - place-11
+     - placement of place-10's floorplan with the built tree's leads as ideal latencies on the SRAM clock pins (-50 ps), the SRAMs' gates (-130 ps) and the other clock gates (-90 ps), a trial not committed, 38 min; figures against those latencies
+     - -12.5
+     - -0.13
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - cts-15
+     - clock tree of place-11 with the wire cuts: ``4_1_tree`` -166.4 ps, -29.6 ns, hold -130.7 ps at SS and -89.6 ps at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - place-12
+     - place-11 with the scan chains stitched by clock gate (131 groups), a trial not committed, 40 min; figures against the latencies
+     - -18.9
+     - -0.60
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - cts-16
+     - clock tree of place-12 with the wire cuts, first step only (``4_1_tree``): -164.7 ps, -43.3 ns, hold -89.4 ps at SS and -62.7 ps at FF; its repairs were stopped with the session
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - grt-14
+     - ``5_0_clock`` of cts-14 (three rounds of clock repairs: 4, 2 and 0 clock nets over 55 ps; the register tree's root on ``delaynet_41_clk`` through ``grt_balbuf``, port registers within 34.5 ps of their mean at SS), 20 min, and the global-route stage (345 buffers for data slew and loads, 451 hold buffers, 3,352 cells to SLVT), 45 min; 125,409 cells (route-11, commit ``4c28129``)
+     - -24.7
+     - -0.08
+     - -0.2
+     - 0
+     - 
+     - 
+     - ``release.rst``
+   * - route-11
+     - detailed route of grt-14, 12 threads: iteration 0 in 58 min with 37,827 violations, iteration 1 in 70 min with 5,208; stopped with the session in iteration 2, so no GDS and no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 5,208
+     - 
+     - ``release.rst``

@@ -38,7 +38,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet, and no layout of the present RTL exists. route-9 (commit `54eb1f9`) passed its sign-off run (`make signoff RECORD=1` at commit `9a24285`: `SIGNOFF PASS arno_sda: 28 passed`, `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW against 66 mW, setup +0.772 ps, hold +5.438 ps; `runs/signoff.csv` holds its figures), but it is built from the RTL before the register port's change of commit `3d00b25`, and the project's clock-tree check fails on it (6 of 12: `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` at 73.3 ps at SS against 60 ps). route-10, the build of the present RTL with the flow of commit `4aeddde` (data slew repaired to 20% under the limit and data nets to 40 loads on the global route, and a repeater instead of a second move for a clock buffer still over the limit), was started from an empty `build/` and was still running when the session ended: place-9 -1.0 ps, cts-12 -22.3 ps after 1 h 46 min (cts-11: -11.7 ps, 26 min), `5_0_clock` with the port registers within 36.5 ps of their mean and `delaynet_40_clk` at 67.7 ps on its estimates, and the global-route stage at -24.9 ps and -0.56 ns with no overflow (grt-12: -10.4 ps); its detailed route was running at the end (`runs/release.rst`, section "Layout of the present RTL"). After the register port's change ABC put 4,455 fewer cells on SLVT in synthesis, the likely cause of the slower clock tree. What is left for the release: route-10's detailed route, a `RECORD=1` sign-off and then one `make signoff RELEASE=1` from an empty `build/` at one commit, the clock-tree check's last SRAM driver (the repeater search in `flow/repairs.tcl` follows only the straight line from the net's driver and found no free point for `grt2_clkrep_7`), and the IR maps, bump currents, integration tables and views of the released layout.
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet, and no routed layout of the present RTL exists. route-9 (commit `54eb1f9`) passed its sign-off run (`make signoff RECORD=1` at commit `9a24285`: `SIGNOFF PASS arno_sda: 28 passed`, `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW against 66 mW, setup +0.772 ps, hold +5.438 ps; `runs/signoff.csv` holds its figures), but it is built from the RTL before the register port's change of commit `3d00b25`, and the project's clock-tree check fails on it (6 of 12: `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` at 73.3 ps at SS against 60 ps). The builds of the present RTL have not reached a detailed route that finished: route-10 (commit `4aeddde`) was stopped in its detailed route, and route-11 (commit `4c28129`, from an empty `build/`) reached its detailed route (global route grt-14: -24.7 ps, no overflow) and was stopped with the session in the detailed route's third iteration at 5,208 violations (`runs/release.rst`, section "Layout of the present RTL"). The chain from an empty `build/` to the GDS now takes about five hours and a half at 12 threads (synthesis 12 min, floorplan and placement 47 min, clock tree 1 h 36 min, then about 3 h with one detailed route), and the sign-off run about an hour more, which is more than one working session; the clock-tree stage spends most of its time in hold repair (7,683 buffers on cts-14, most before scan inputs) and in setup repair into the clocks that the tree puts early (the SRAMs' gates). What is left for the release: a finished route of the present RTL, a `RECORD=1` sign-off and then one `make signoff RELEASE=1` from an empty `build/` at one commit, the clock-tree check on that layout, and the IR maps, bump currents, integration tables and views of the released layout.
 - `tb/pending` holds two rows: `*`, as the lock gives it, and `arno_sda:gatesim`, since there is no routed netlist of the present RTL. The bench passed 24 of 24 on its synthesized and placed netlists (place-9, with a copy of the configuration that names the placed database).
 - The register port's `cfg_ack` can still rise while the `clk` side is in reset, in the first two `cfg_clk` cycles after `rst_n` falls, from an acknowledge sent before the fall, since `rst_n` needs two `cfg_clk` edges to reach the port; the write is then put back as the reset ends (the interface document, section "Register port"). `tb/run_reset_write` measures the latest such rise at 7.863 ns against the bound of 8 ns.
 - Hold at FF: route-9's sign-off read +5.438 ps and route-8's +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); route-8 and route-9 went through it (89 and 127 swaps).
@@ -66,8 +66,8 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make synth` | synthesized netlist in `build/arno_sda/` |
 | `make floorplan` | floorplan with macros, pins, taps and power grid |
 | `make place` | scan insertion and placement |
-| `make cts` | scan-enable buffer tree, clock tree, SRAM clocks, clock-driver sizing, setup and hold repair |
-| `make grt` | global route, which stops on any overflow, and the clock network's slew repairs on its estimates (`5_0_clock`); then a second global route and repair on its estimates: data slew to 10% under the limit, setup, hold to 5 ps, threshold-voltage swaps |
+| `make cts` | scan-enable buffer tree, clock tree, clock-driver sizing, long clock wires cut on the placement estimates, SRAM clocks, setup and hold repair |
+| `make grt` | global route, which stops on any overflow, and the clock network's slew repairs on its estimates (`5_0_clock`); then a second global route and repair on its estimates: data slew to 20% under the limit and data nets to 40 loads, setup, hold to 5 ps, threshold-voltage swaps |
 | `make route` | detailed route |
 | `make final` | fill, final database and DEF |
 | `make gds` | GDS streamed by KLayout |
