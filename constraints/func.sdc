@@ -83,13 +83,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # resets
 # rst_n and cfg_rst_n are asynchronous to both clocks. Each reaches only the first register of its own reset
 # synchronizer and the test-mode bypass, which test_mode holds off, and rst_n also the first register of a
-# cfg_clk synchronizer that tells the register port of a clk reset. The second register drives the domain's
+# cfg_clk synchronizer that tells the register port of a clk reset, and in the register port clk_reset_sample and
+# the setting of acknowledge_level, which stop a completion from the edge at which rst_n is first low (a single
+# register takes each sample, and one cfg_clk cycle lets it settle). The second register drives the domain's
 # synchronous resets, clock-gate enables and the gates of its valid, ready and acknowledge outputs as timed
 # register paths. A zero input delay against the reset's own clock keeps every input constrained, and the bounds
 # below replace the clocked check.
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
 set_input_delay {*}$cfg_edge 0 [get_ports cfg_rst_n]
-# one clk cycle bounds rst_n to its synchronizers
+# one clk cycle bounds rst_n to its synchronizers and the register port
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 # one cfg_clk cycle bounds cfg_rst_n
 set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]

@@ -65,7 +65,7 @@ set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 # resets
 # rst_n and cfg_rst_n stay asynchronous in test. The tester holds them released, and with the synchronizers bypassed
 # each reaches its domain's synchronous resets, clock-gate enables and output gates directly, and rst_n also the
-# register port's view of a clk reset. A zero input delay keeps every input constrained.
+# register port's view of a clk reset and its acknowledge. A zero input delay keeps every input constrained.
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
 set_input_delay {*}$cfg_edge 0 [get_ports cfg_rst_n]
 # one shift cycle bounds both resets

@@ -111,7 +111,7 @@ The written SDC views turn the reference into numbers. Each input delay grows by
 Resets
 ------
 
-Each reset is active low and asynchronous at the port, and passes through a two-flop synchronizer clocked by its domain's clock, for assertion and release alike. ``rst_n`` also passes through one clocked by ``cfg_clk``, through which the register port learns of a ``clk`` reset. The domain's logic is in reset from the second or third rising edge of its clock after the port falls until the second or third edge after it rises. The second synchronizer flop drives the domain's synchronous resets, the clock-gate enables and the gates of its valid, ready and acknowledge outputs, so those outputs and ``cfg_rdata`` are 0 while the domain is in reset. Both clocks must run during a reset. From power-up the outputs are undefined until the first reset has acted, so the top must apply both resets after power-up. The synchronizer flops are off the scan chains, and ``test_mode`` at 1 bypasses them. The block's constraints bound the paths from ``rst_n`` to its two synchronizers by one ``clk`` period and the path from ``cfg_rst_n`` by one ``cfg_clk`` period, with no hold requirement, so the top's reset nets need no timing relation to either clock.
+Each reset is active low and asynchronous at the port, and passes through a two-flop synchronizer clocked by its domain's clock, for assertion and release alike. ``rst_n`` also passes through one clocked by ``cfg_clk``, through which the register port learns of a ``clk`` reset, and it reaches one register of the port and the setting of ``cfg_ack`` directly, so that no ``cfg_ack`` rises once ``rst_n`` is low. The domain's logic is in reset from the second or third rising edge of its clock after the port falls until the second or third edge after it rises. The second synchronizer flop drives the domain's synchronous resets, the clock-gate enables and the gates of its valid, ready and acknowledge outputs, so those outputs and ``cfg_rdata`` are 0 while the domain is in reset. Both clocks must run during a reset. From power-up the outputs are undefined until the first reset has acted, so the top must apply both resets after power-up. The synchronizer flops are off the scan chains, and ``test_mode`` at 1 bypasses them. The block's constraints bound the paths from ``rst_n`` to its two synchronizers and the register port by one ``clk`` period and the path from ``cfg_rst_n`` by one ``cfg_clk`` period, with no hold requirement, so the top's reset nets need no timing relation to either clock.
 
 .. table:: Resets (the interface document, section "Resets")
 

@@ -222,9 +222,9 @@ The register port is a four-phase request and acknowledge handshake in the ``cfg
 3. The requester lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 4. A new request may be raised once ``cfg_ack`` is 0.
 
-The block performs each request once, at one rising edge of ``clk`` after the rise of ``cfg_req`` and before the rise of ``cfg_ack``. Only a ``clk`` reset during the request, or in the first two ``cfg_clk`` cycles after ``cfg_ack`` of a write, can make it perform the request again (see "Resets"). Requests are performed one at a time in the order of their handshakes, so a read that starts after the ``cfg_ack`` of a write to the same read-write register returns the written value unless a ``clk`` reset acts in between. A read returns every field of the register from one ``clk`` cycle. ``cfg_ack`` and ``cfg_rdata`` hold for as long as ``cfg_req`` stays 1 after ``cfg_ack``, and no further access is made.
+The block performs each request once, at one rising edge of ``clk`` after the rise of ``cfg_req`` and before the rise of ``cfg_ack``. Only a ``clk`` reset during the request can make it perform the request again (see "Resets"). Requests are performed one at a time in the order of their handshakes, so a read that starts after the ``cfg_ack`` of a write to the same read-write register returns the written value unless a ``clk`` reset acts in between. A read returns every field of the register from one ``clk`` cycle. ``cfg_ack`` and ``cfg_rdata`` hold for as long as ``cfg_req`` stays 1 after ``cfg_ack``, and no further access is made.
 
-A request is served only while both domains are out of reset, and the ``clk`` side serves none in the first 15 cycles after its reset ends. The ``cfg_clk`` side sees ``rst_n`` through a synchronizer of its own, and an acknowledge completes a request only if it has been seen at 0 since ``rst_n`` was last seen low, so an acknowledge that a ``clk`` reset cut short never raises ``cfg_ack``. The 15-cycle hold-off makes sure that the ``cfg_clk`` side sees the acknowledge at 0 after the reset. Because ``rst_n`` takes two ``cfg_clk`` edges to be seen, ``cfg_ack`` can still rise in the first two ``cfg_clk`` cycles after ``rst_n`` falls, from an acknowledge sent before the fall. For that case a write keeps its request up for two ``cfg_clk`` cycles after its ``cfg_ack``, until ``rst_n`` has been sampled at the edge of that ``cfg_ack``. If ``rst_n`` was low there, the request stays up through the ``clk`` reset, the ``clk`` side puts the write back in the first cycle after its reset ends, before any beat can be taken, and serves it once more without a second ``cfg_ack``. A write whose request is open when ``rst_n`` falls therefore holds for every read that starts after its ``cfg_ack`` and applies to every CTU whose original 0 is taken after that ``cfg_ack``. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0, and 0 after a write. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
+A request is served only while both domains are out of reset, and the ``clk`` side serves none in the first 15 cycles after its reset ends. The ``cfg_clk`` side sees ``rst_n`` through a synchronizer of its own, and an acknowledge completes a request only if it has been seen at 0 since ``rst_n`` was last seen low, which the 15-cycle hold-off makes sure of. Because that synchronizer takes two ``cfg_clk`` edges, ``rst_n`` also reaches the port directly. From the first ``cfg_clk`` edge at which ``rst_n`` is low, an acknowledge closes the request without raising ``cfg_ack``. Once the synchronizer has seen the reset, the port closes any open request and raises it again after it has seen the reset end and the acknowledge fall. So a request whose ``cfg_ack`` has not risen when ``rst_n`` falls is performed again after the reset, and a write is in place when its ``cfg_ack`` rises. Nothing is performed as a reset ends, and no request outlasts a ``clk`` reset, including one that the port holds from power-up before ``cfg_rst_n`` has reset it. ``cfg_rdata`` is 0 whenever ``cfg_ack`` is 0, and 0 after a write. A write to a read-only or unused address, and a read of an unused address, are acknowledged; the write changes nothing and the read returns 0.
 
 Registers
 ^^^^^^^^^
@@ -359,9 +359,9 @@ Outcomes where requests meet
    * - read of ``STATUS`` or ``COUNT`` while a CTU starts, a tree completes or a stream error is found
      - an event whose beat (original 0, the last beat of a tree, a beat that sets ``STREAM_ERROR``) is transferred between the rise of ``cfg_req`` and the rise of ``cfg_ack`` may or may not be included, events transferred before the rise of ``cfg_req`` are included, and those after the rise of ``cfg_ack`` are not
    * - ``rst_n`` while a read request is open and ``cfg_ack`` has not risen
-     - the read returns either the register's value before the reset or, when the request is served again after the reset, its value then
+     - the request is served again after the reset and returns the register's value then
    * - ``rst_n`` after ``cfg_ack`` has risen
-     - the request is complete, and ``cfg_ack`` and ``cfg_rdata`` hold until ``cfg_req`` falls as without the reset. A write may be performed once more as the reset ends, so the register then holds either the written value or its reset value
+     - the request is complete, and ``cfg_ack`` and ``cfg_rdata`` hold until ``cfg_req`` falls as without the reset. The reset sets a written register back to its reset value
    * - ``cfg_rst_n`` after ``cfg_ack`` has risen
      - the access has been performed, and ``cfg_ack`` and ``cfg_rdata`` fall to 0 once the synchronized reset acts, whatever ``cfg_req`` does
 

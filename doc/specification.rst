@@ -436,7 +436,14 @@ Fault cases of the bench and of the RTL checks
 Register writes across a clk reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``tb/reset_write_tb.sv`` is a directed bench of the register port, written from the interface document. It pulls ``rst_n`` low at every quarter ``clk`` cycle from 0 to 24 cycles after the rise of ``cfg_req`` of a write, for the minimum of 8 ``clk`` cycles and, at every second step, for 40, then completes the handshake and reads the register back. A read must return the written value when ``rst_n`` fell before ``cfg_ack`` rose, and either value otherwise. A ``cfg_ack`` that rises while ``rst_n`` is low or the ``clk`` side is still in reset must rise within two ``cfg_clk`` cycles (8 ns) of the fall of ``rst_n``. The second part offers a CTU from the first cycle after the reset, with ``DEPTH`` written to allow no split, and checks that the tree is the one-leaf tree whenever ``cfg_ack`` rose before the CTU's original 0 was taken. Original 0 must be taken within 15 ``clk`` edges of the reset's end, before the hold-off ends. ``tb/run_reset_write`` runs both parts at ``LANES`` 2 and 3 and at two ``cfg_clk`` phases and fails on any miss, a time-out or a missing summary. ``tb/run_reset_write --cases`` applies each bad case below to a copy of the RTL and passes only if the expected part fails.
+``tb/reset_write_tb.sv`` is a directed bench of the register port, written from the interface document. It pulls ``rst_n`` low at every quarter ``clk`` cycle from 0 to 24 cycles after the rise of ``cfg_req`` of a write, for the minimum of 8 ``clk`` cycles and, at every second step, for 40, then completes the handshake and reads the register back. In every part no ``cfg_ack`` may rise from the fall of ``rst_n`` until the 17th ``clk`` edge after its rise (the latest end of the ``clk`` reset and its 15-cycle hold-off). The parts are:
+
+- ``reads``: the read must return the written value when the write was open at the fall of ``rst_n``, and the reset value when its ``cfg_ack`` rose before the fall.
+- ``trees``: a CTU offered from the first cycle after the reset, with ``DEPTH`` written to allow no split, must give the reset tree, since its original 0 is taken in the hold-off. A second CTU after the write's ``cfg_ack`` must give the written tree when the write was open at the fall, and the reset tree otherwise.
+- ``cfg_reset``: ``cfg_rst_n`` is asserted for its minimum length right after the write's ``cfg_ack``, and the read after both resets must return the value that ``reads`` expects.
+- ``power_up``: from a random start state (every flip-flop random, ``+verilator+rand+reset+2`` with its own seed), with no request, both resets at their minimum lengths in 16 timings (8 overlapping, 4 with ``rst_n`` wholly first and 4 with ``cfg_rst_n`` wholly first), every read-write register must then read its reset value. The design's own assertions are off in this part, since they count edges from the first reset they see.
+
+``tb/run_reset_write`` runs every part at ``LANES`` 2 and 3 and at two ``cfg_clk`` phases, 2,000 start states in each ``power_up`` run, and fails on any miss, a time-out or a missing summary. ``tb/run_reset_write --cases`` applies each bad case below to a copy of the RTL and passes only if the expected part fails.
 
 .. list-table:: Runs of ``tb/run_reset_write``
    :header-rows: 1
@@ -444,13 +451,19 @@ Register writes across a clk reset
    * - RTL
      - expected outcome
    * - as built
-     - 1,756 register positions and 408 tree positions pass, and the latest ``cfg_ack`` in a ``clk`` reset rises 7.863 ns after ``rst_n`` falls
-   * - a request completed by an acknowledge that the ``clk`` reset cut short (``tests/cases/reset_write_cut_acknowledge.sed``)
-     - the register part fails, first on a ``cfg_ack`` 10.2 ns after the fall
-   * - the write not put back as the ``clk`` reset ends (``tests/cases/reset_write_no_restore.sed``)
-     - the tree part fails, on trees that show the reset ``DEPTH``
-   * - a write's request held one ``cfg_clk`` cycle after ``cfg_ack`` instead of two (``tests/cases/reset_write_short_confirm.sed``)
-     - the register part fails, on reads of the reset value
+     - 1,756 register positions, 404 tree positions, 1,756 ``cfg_reset`` positions and 8,000 start states pass, with no ``cfg_ack`` from the fall of ``rst_n`` to the end of the hold-off
+   * - ``cfg_ack`` raised at edges at which ``rst_n`` is already low (``tests/cases/reset_write_ack_in_reset.sed``)
+     - ``reads`` fails, first on a ``cfg_ack`` in the ``clk`` reset
+   * - ``rst_n`` taken only at the present ``cfg_clk`` edge, without its one-cycle sample (``tests/cases/reset_write_unsampled_reset.sed``)
+     - ``reads`` fails at two of the 97 positions of the 8-cycle pulse, where ``rst_n`` rises before the port's synchronizer has seen it, on a ``cfg_ack`` 7.863 ns after the fall
+   * - a write still requested performed in the first cycle after the ``clk`` reset (``tests/cases/reset_write_put_back.sed``)
+     - ``trees`` fails, on a first tree that shows the written ``DEPTH``
+   * - the request not cleared by ``cfg_rst_n`` (``tests/cases/reset_write_request_kept.sed``)
+     - ``power_up`` fails
+   * - the request cleared by ``cfg_rst_n`` only and raised during a ``clk`` reset (``tests/cases/reset_write_request_outlasts_reset.sed``)
+     - ``power_up`` fails on start states with ``rst_n`` wholly before ``cfg_rst_n``, about 1% of them, where a request left at 1 by power-up is served as a write
+
+The unsampled-reset case is caught only in a window of about 0.46 ns after a ``cfg_clk`` edge, and the last case only on random start states that hold a write request. A change of the sweep step, the pulse length or the seeds can lose either catch.
 
 Mutants that no port sequence shows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -87,6 +87,7 @@ module arno_sda
     .cfg_clk         (cfg_clk),
     .cfg_rst         (cfg_rst),
     .clk_reset       (clk_reset_seen),
+    .clk_reset_n     (rst_n),
     .scan_en         (scan_en),
     .cfg_req         (cfg_req),
     .cfg_write       (cfg_write),

@@ -34,7 +34,6 @@ module register_file (
 
   logic        request_sync;
   logic [3:0]  holdoff;
-  logic        restore;
   logic        access;
   logic        write;
   logic        read_clk;
@@ -80,12 +79,8 @@ module register_file (
       holdoff <= holdoff - 4'd1;
   end
 
-  // A write still requested when the reset ends is put back in its first cycle, ahead of any CTU, and then
-  // served as usual. The register port holds a write up through the reset when its cfg_ack may already have
-  // risen.
-  assign restore = request_sync && request_write && holdoff == '1 && !rst;
   assign access = request_sync && !acknowledge && holdoff == '0 && !rst;
-  assign write = (access || restore) && request_write;
+  assign write = access && request_write;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -2,6 +2,7 @@ module register_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
   input  logic        clk_reset,
+  input  logic        clk_reset_n,
   input  logic        scan_en,
 
   input  logic        cfg_req,
@@ -25,14 +26,13 @@ module register_port (
   logic [31:0] input_data;
   logic        acknowledge_sync;
   logic        acknowledge_fresh;
-  logic        served;
-  logic [1:0]  confirm;
   logic        start;
   logic        complete;
-  logic        replayed;
   logic        finish;
   logic        capture;
   logic        acknowledge_level;
+  logic        clk_reset_sample;
+  logic        clk_reset_clear;
   logic [31:0] response_data;
   logic        field_clk;
   logic        response_clk;
@@ -62,7 +62,7 @@ module register_port (
 
   // A new request is raised only once the acknowledge of the last one is seen low. An acknowledge
   // left over from a request that a reset ended can then never complete the new one.
-  assign start = input_request && !request && !acknowledge_level && !acknowledge_sync;
+  assign start = input_request && !request && !acknowledge_level && !acknowledge_sync && !clk_reset;
 
   // An acknowledge completes a request only once it has been seen low after rst_n was last seen low, so that
   // an acknowledge which the clk reset cut short is never taken.
@@ -73,39 +73,21 @@ module register_port (
       acknowledge_fresh <= 1'b1;
   end
 
-  assign complete = request && !served && acknowledge_sync && acknowledge_fresh && !clk_reset;
-  assign replayed = request && served && confirm == '0 && acknowledge_sync && acknowledge_fresh && !clk_reset;
+  assign complete = request && acknowledge_sync && acknowledge_fresh && !clk_reset;
   assign finish = acknowledge_level && !input_request;
   assign capture = complete && !request_write && !cfg_rst;
 
-  // A write stays requested for two cycles after its cfg_ack, until rst_n has been sampled at the edge of that
-  // cfg_ack. If the clk reset is seen by then, the request stays up through the reset, so that the clk side
-  // puts the write back as its reset ends and serves it once more without a second cfg_ack.
+  // A clk reset closes the open request, and a completed request is closed with or without cfg_ack (see
+  // acknowledge_level below). Such a request is raised again by start once the clk reset has ended and the
+  // acknowledge is seen low. So a request left from power-up by a port that no cfg_rst_n has yet reset never
+  // outlasts a clk reset.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+    if (cfg_rst || clk_reset)
       request <= 1'b0;
-      served <= 1'b0;
-      confirm <= '0;
-    end else if (start) begin
+    else if (start)
       request <= 1'b1;
-    end else if (complete) begin
-      request <= request_write;
-      served <= request_write;
-      confirm <= request_write ? 2'd2 : 2'd0;
-    end else if (served && confirm != '0) begin
-      if (clk_reset) begin
-        confirm <= '0;
-      end else begin
-        confirm <= confirm - 2'd1;
-        if (confirm == 2'd1) begin
-          request <= 1'b0;
-          served <= 1'b0;
-        end
-      end
-    end else if (replayed) begin
+    else if (complete)
       request <= 1'b0;
-      served <= 1'b0;
-    end
   end
 
   // request fields, held while the request is open
@@ -123,10 +105,21 @@ module register_port (
   end
 
   // acknowledge and read data
+  // clk_reset_n is rst_n at the port, unsynchronized. It reaches only clk_reset_sample and, beside it, the
+  // setting of acknowledge_level, so that from the edge at which rst_n is first low no acknowledge raises cfg_ack.
+  // At the next edge clk_reset_sample holds that low, and at the one after clk_reset is up and clears
+  // acknowledge_fresh, however short the reset. A request that the clk reset may have undone is thus closed
+  // without cfg_ack, raised again by start and performed after the reset.
+  always_ff @(posedge cfg_clk) begin
+    clk_reset_sample <= clk_reset_n;
+  end
+
+  assign clk_reset_clear = clk_reset_n && clk_reset_sample;
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst)
       acknowledge_level <= 1'b0;
-    else if (complete)
+    else if (complete && clk_reset_clear)
       acknowledge_level <= 1'b1;
     else if (!input_request)
       acknowledge_level <= 1'b0;
@@ -147,6 +140,7 @@ module register_port (
   end
 
   assign cfg_ack = acknowledge_level && !cfg_rst;
-  assign cfg_rdata = response_data & {32{!cfg_rst}};
+  // a read closed without cfg_ack leaves its data in response_data
+  assign cfg_rdata = response_data & {32{cfg_ack}};
 
 endmodule

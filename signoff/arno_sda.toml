@@ -53,6 +53,14 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in test the tester holds both resets released through shift and capture, and test_mode bypasses the reset synchronizers, so each reset reaches its domain's registers directly (specification, section \"Scan test\")"
 
+# listed ahead of the reset scheme, which takes the rest of rst_n
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_register_port.clk_reset_sample", "u_register_port.acknowledge_level"]
+modes = ["func"]
+reason = "the register port must raise no cfg_ack once rst_n is low, before its two-flop synchronizer has seen the fall, so rst_n reaches one sampling register and the setting of acknowledge_level directly; each is a single register that takes the asynchronous level and has a cfg_clk cycle to settle before anything else reads it, and the synchronizer's clk_reset takes over from the third edge (interface document, section Register port)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]

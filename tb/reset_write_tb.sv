@@ -13,19 +13,16 @@ module reset_write_tb #(
   localparam int LONG_PULSE = 40;
   localparam int LONG_STEP = 2;
 
+  // cfg_rst_n pulse, in cfg_clk cycles
+  localparam int CFG_PULSE = 8;
+
   // limits, in cfg_clk cycles
   localparam int HANDSHAKE_LIMIT = 400;
   localparam int ACK_IDLE_LIMIT = 8;
 
-  // The synchronizers let cfg_ack rise this long after rst_n falls, though the clk domain may already be in reset.
-  localparam realtime ACK_ALLOWANCE = 3.0 * CLK_PERIOD + 4.0 * 4.1 + 1.0;
-
-  // In a clk reset only an acknowledge sent before rst_n fell can raise cfg_ack, because the cfg_clk side sees
-  // rst_n at the second edge after the fall. It must do so by that edge.
-  localparam realtime RESET_ACK_LIMIT = 2.0 * CFG_PERIOD;
-
-  // margin reported as near that limit
-  localparam realtime RESET_ACK_NEAR = 0.5;
+  // The clk side leaves reset at the second or third rising edge after rst_n rises and then serves nothing for
+  // 15 cycles. Up to the 17th edge no request can have been served again, so no cfg_ack may rise.
+  localparam int HOLD_EDGES = 17;
 
   localparam realtime WATCHDOG = 2.0e6;
 
@@ -34,6 +31,7 @@ module reset_write_tb #(
   localparam logic [5:0] ADDRESS [REGISTERS] = '{6'h02, 6'h03, 6'h10};
   localparam logic [31:0] RESET_VALUE [REGISTERS] = '{32'h0000_0010, 32'h0303_0201, 32'h0000_0004};
   localparam logic [31:0] WRITE_BASE [REGISTERS] = '{32'h0000_0040, 32'h5A3C_0040, 32'h0000_0040};
+  localparam logic [31:0] CUT_BASE [REGISTERS] = '{32'h0000_0100, 32'h5A3C_0100, 32'h0000_0100};
 
   function automatic string register_name(int index);
     case (index)
@@ -43,9 +41,12 @@ module reset_write_tb #(
     endcase
   endfunction
 
+  // The power-up part starts with both resets released, so that nothing is reset before they fall.
+  bit power_up = $test$plusargs("part=power_up");
+
   // design ports
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = power_up;
   logic         orig_valid = 1'b0;
   logic         orig_ready;
   logic [639:0] orig_data = '0;
@@ -63,7 +64,7 @@ module reset_write_tb #(
   logic         tree_first;
   logic         tree_last;
   logic         cfg_clk = 1'b0;
-  logic         cfg_rst_n = 1'b0;
+  logic         cfg_rst_n = power_up;
   logic         cfg_req = 1'b0;
   logic         cfg_write = 1'b0;
   logic [5:0]   cfg_addr = '0;
@@ -147,15 +148,15 @@ module reset_write_tb #(
     $display("  error at %0.3f ns: %s", $realtime, message);
   endfunction
 
-  // clk reset, from the fall of rst_n to the third rising clk edge after its rise
+  // clk side held, from the fall of rst_n to the end of the hold-off
   realtime fall_time = 0.0;
   realtime release_time = 0.0;
-  bit clk_in_reset = 1'b1;
+  bit clk_held = 1'b1;
   int release_edges = 0;
 
   always @(negedge rst_n) begin
     fall_time = $realtime;
-    clk_in_reset = 1'b1;
+    clk_held = 1'b1;
     release_edges = 0;
   end
 
@@ -163,39 +164,29 @@ module reset_write_tb #(
 
   // A clk edge at the same time as the rise of rst_n is not counted, whichever block runs first.
   always @(posedge clk) begin
-    if (clk_in_reset && release_time > fall_time && $realtime > release_time) begin
+    if (clk_held && release_time > fall_time && $realtime > release_time) begin
       release_edges++;
-      if (release_edges == 3) clk_in_reset = 1'b0;
+      if (release_edges == HOLD_EDGES) clk_held = 1'b0;
     end
   end
 
   // port monitor
   realtime ack_time = 0.0;
   int ack_idle = 0;
-  int reset_acks = 0;
-  int near_acks = 0;
-  realtime latest_reset_ack = 0.0;
+  int held_acks = 0;
 
-  // The gap is compared in whole ps, so that the rounding of real times cannot fail an ack at the limit.
   always @(posedge cfg_ack) begin
     realtime gap;
     string state;
     ack_time = $realtime;
     gap = ack_time - fall_time;
     if (armed && cfg_req !== 1'b1) fail("cfg_ack rose with cfg_req at 0");
-    if (armed && !rst_n && gap > ACK_ALLOWANCE)
-      fail($sformatf("cfg_ack rose %0.3f ns after rst_n fell, with rst_n still low", gap));
-
-    if (armed && clk_in_reset) begin
-      reset_acks++;
-      if (gap > latest_reset_ack) latest_reset_ack = gap;
-      if (rst_n) state = "with the clk side still in reset";
-      else state = "with rst_n still low";
-      if (longint'(gap * 1000.0) > longint'(RESET_ACK_LIMIT * 1000.0))
-        fail($sformatf("cfg_ack rose %0.3f ns after rst_n fell, %s, later than %0.3f ns", gap, state,
-                       RESET_ACK_LIMIT));
-      else if (gap >= RESET_ACK_LIMIT - RESET_ACK_NEAR)
-        near_acks++;
+    if (armed && clk_held) begin
+      held_acks++;
+      if (!rst_n) state = "with rst_n still low";
+      else if (release_edges < 3) state = $sformatf("%0d clk edges after rst_n rose, in the clk reset", release_edges);
+      else state = $sformatf("%0d clk edges after rst_n rose, in the hold-off", release_edges);
+      fail($sformatf("cfg_ack rose %0.3f ns after rst_n fell, %s", gap, state));
     end
   end
 
@@ -212,8 +203,10 @@ module reset_write_tb #(
   end
 
   // four-phase register access, driven at the falling edge of cfg_clk
+  // With cut set, cfg_rst_n falls with cfg_req at the first falling edge after cfg_ack and stays low for
+  // CFG_PULSE cycles.
   task automatic access(input bit write, input logic [5:0] address, input logic [31:0] data,
-                        output logic [31:0] value, output realtime acked, output bit done);
+                        output logic [31:0] value, output realtime acked, output bit done, input bit cut = 1'b0);
     int waited;
     value = 'x;
     acked = 0.0;
@@ -238,6 +231,12 @@ module reset_write_tb #(
     acked = ack_time;
     value = cfg_rdata;
     cfg_req = 1'b0;
+
+    if (cut) begin
+      cfg_rst_n = 1'b0;
+      repeat (CFG_PULSE) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+    end
 
     waited = 0;
     while (cfg_ack !== 1'b0) begin
@@ -281,37 +280,73 @@ module reset_write_tb #(
     repeat (3) @(posedge cfg_clk);
   endtask
 
-  // One position: rst_n falls a given number of quarter clk cycles after the rise of cfg_req of a write, and
-  // stays low for a given number of clk cycles. The first read starts as soon as the write's handshake is over,
-  // the second once the reset pulse has ended.
+  // rst_n falls a given number of quarter clk cycles after the rise of cfg_req and stays low for a given number
+  // of clk cycles
+  bit pulse_done = 1'b0;
+
+  task automatic clk_pulse(int quarters, int pulse);
+    wait (cfg_req === 1'b1);
+    #(real'(quarters) * CLK_PERIOD / 4.0);
+    rst_n = 1'b0;
+    #(real'(pulse) * CLK_PERIOD);
+    rst_n = 1'b1;
+    pulse_done = 1'b1;
+  endtask
+
+  // A write is open when rst_n falls before its cfg_ack. It must then be in place after the reset, and
+  // otherwise the reset clears it. A read returns the written value when the write was open or the read was
+  // acknowledged before rst_n fell, and the reset value otherwise.
+  function automatic logic [31:0] expected_value(int index, logic [31:0] written, realtime write_acked,
+                                                 realtime read_acked);
+    if (fall_time < write_acked || read_acked < fall_time) return written;
+    return RESET_VALUE[index];
+  endfunction
+
+  function automatic string relation(realtime write_acked);
+    if (write_acked == 0.0) return "no ack";
+    return fall_time < write_acked ? "open  " : "acked ";
+  endfunction
+
+  function automatic string fall_to_ack(realtime write_acked);
+    if (write_acked == 0.0) return "    none   ";
+    return $sformatf("%8.3f ns", fall_time - write_acked);
+  endfunction
+
+  // sweep reach, positions with the write open and acknowledged when rst_n fell
   int passed = 0;
   int failed = 0;
+  int open_positions = 0;
+  int acked_positions = 0;
 
+  function automatic void count_relation(realtime write_acked);
+    if (write_acked == 0.0) return;
+    if (fall_time < write_acked) open_positions++;
+    else acked_positions++;
+  endfunction
+
+  function automatic void count_position();
+    if (errors == 0) passed++;
+    else failed++;
+  endfunction
+
+  // reads part: the first read starts as soon as the write's handshake is over, the second once the reset
+  // pulse has ended
   task automatic position(int index, int quarters, int pulse);
-    logic [31:0] written, first_value, second_value;
-    realtime write_acked, first_acked, second_acked, offset;
-    bit write_done, first_done, second_done, pulse_done, open;
-    string outcome;
+    logic [31:0] written, first_value, second_value, expected;
+    realtime write_acked, first_acked, second_acked;
+    bit write_done, first_done, second_done;
 
     errors = 0;
     settle(index);
     written = WRITE_BASE[index] + 32'(quarters);
-    offset = real'(quarters) * CLK_PERIOD / 4.0;
-    pulse_done = 1'b0;
     first_done = 1'b0;
     second_done = 1'b0;
     first_acked = 0.0;
     second_acked = 0.0;
+    pulse_done = 1'b0;
 
     fork
-      begin
-        wait (cfg_req === 1'b1);
-        #(offset);
-        rst_n = 1'b0;
-        #(real'(pulse) * CLK_PERIOD);
-        rst_n = 1'b1;
-        pulse_done = 1'b1;
-      end
+      clk_pulse(quarters, pulse);
       begin
         access(1'b1, ADDRESS[index], written, first_value, write_acked, write_done);
         if (write_done) access(1'b0, ADDRESS[index], 32'h0, first_value, first_acked, first_done);
@@ -321,24 +356,55 @@ module reset_write_tb #(
       end
     join
 
-    // A read must return the written value when rst_n fell before the write's cfg_ack, or when the read
-    // was acknowledged before rst_n fell. Otherwise the reset value is allowed too.
-    open = write_acked > 0.0 && fall_time < write_acked;
-    if (first_done && first_value !== written
-        && (open || first_acked < fall_time || first_value !== RESET_VALUE[index]))
-      fail($sformatf("first read returned %h, written %h", first_value, written));
-    if (second_done && second_value !== written && (open || second_value !== RESET_VALUE[index]))
-      fail($sformatf("second read returned %h, written %h", second_value, written));
+    expected = expected_value(index, written, write_acked, first_acked);
+    if (first_done && first_value !== expected)
+      fail($sformatf("first read returned %h, expected %h (written %h)", first_value, expected, written));
+    expected = expected_value(index, written, write_acked, second_acked);
+    if (second_done && second_value !== expected)
+      fail($sformatf("second read returned %h, expected %h (written %h)", second_value, expected, written));
     if (write_done && !(first_done && second_done)) fail("a read did not complete");
 
-    if (errors == 0) passed++;
-    else failed++;
-    outcome = write_acked == 0.0 ? "no ack" : open ? "open  " : "acked ";
-    $display("%s pulse %2d  offset %2d/4 clk %6.3f ns  fall-ack %s  %s  read %s then %s  %s",
-             $sformatf("%-16s", register_name(index)), pulse, quarters, offset,
-             write_acked > 0.0 ? $sformatf("%8.3f ns", fall_time - write_acked) : "    none   ", outcome,
-             first_done ? $sformatf("%h", first_value) : "none    ",
+    count_relation(write_acked);
+    count_position();
+    $display("%-16s pulse %2d  offset %2d/4 clk %6.3f ns  fall-ack %s  %s  read %s then %s  %s",
+             register_name(index), pulse, quarters, real'(quarters) * CLK_PERIOD / 4.0, fall_to_ack(write_acked),
+             relation(write_acked), first_done ? $sformatf("%h", first_value) : "none    ",
              second_done ? $sformatf("%h", second_value) : "none    ", errors == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // cfg_reset part: cfg_rst_n right after the write's cfg_ack, one read once both resets have ended
+  task automatic cut_position(int index, int quarters, int pulse);
+    logic [31:0] written, value, expected;
+    realtime write_acked, read_acked;
+    bit write_done, read_done;
+
+    errors = 0;
+    settle(index);
+    written = CUT_BASE[index] + 32'(quarters);
+    read_done = 1'b0;
+    read_acked = 0.0;
+    pulse_done = 1'b0;
+
+    fork
+      clk_pulse(quarters, pulse);
+      begin
+        access(1'b1, ADDRESS[index], written, value, write_acked, write_done, 1'b1);
+        wait (pulse_done);
+        repeat (32) @(posedge clk);
+        if (write_done) access(1'b0, ADDRESS[index], 32'h0, value, read_acked, read_done);
+      end
+    join
+
+    expected = expected_value(index, written, write_acked, read_acked);
+    if (read_done && value !== expected)
+      fail($sformatf("read after cfg_rst_n returned %h, expected %h (written %h)", value, expected, written));
+    if (write_done && !read_done) fail("the read did not complete");
+
+    count_relation(write_acked);
+    count_position();
+    $display("%-16s pulse %2d  offset %2d/4 clk %6.3f ns  fall-ack %s  %s  cfg_rst_n after ack, read %s  %s",
+             register_name(index), pulse, quarters, real'(quarters) * CLK_PERIOD / 4.0, fall_to_ack(write_acked),
+             relation(write_acked), read_done ? $sformatf("%h", value) : "none    ", errors == 0 ? "PASS" : "FAIL");
   endtask
 
   // tree part: DEPTH written so that no split is allowed, with a CTU offered from the first cycle after rst_n
@@ -389,8 +455,6 @@ module reset_write_tb #(
   int original_edge = 0;
   realtime original_time = 0.0;
   tree_t tree;
-  int low_acks = 0;
-  int bound_positions = 0;
 
   // stream sources, driven at the falling edge of clk
   // A beat is taken at the next rising edge when ready is 1 at the falling edge, because ready only changes
@@ -474,10 +538,21 @@ module reset_write_tb #(
     return 1'b1;
   endfunction
 
+  // header with another CTU number
+  function automatic tree_t numbered(tree_t value, int number);
+    tree_t result = value;
+    if (result.size() > 0) result[0][39:24] = 16'(number);
+    return result;
+  endfunction
+
   function automatic string show_tree(tree_t value);
     string text = "";
     foreach (value[beat]) text = {text, $sformatf(" %b%b:%h", value[beat][65], value[beat][64], value[beat][63:0])};
     return text;
+  endfunction
+
+  function automatic string tree_name(bit is_written, bit is_reset);
+    return is_written ? "written" : is_reset ? "reset  " : "other  ";
   endfunction
 
   // references
@@ -506,39 +581,31 @@ module reset_write_tb #(
         fail({"reset DEPTH does not give a header of CTU 0 and a split root:", show_tree(tree)});
     end
 
-    if (errors == 0) passed++;
-    else failed++;
+    count_position();
     $display("%-16s reference, %s, %0d beats, root code %0d  %s", "DEPTH", written ? "written" : "reset  ",
              tree.size(), tree.size() > 1 ? int'(tree[1][2:0]) : -1, errors == 0 ? "PASS" : "FAIL");
   endtask
 
-  // One position: rst_n falls a given number of quarter clk cycles after the rise of cfg_req of the DEPTH write
-  // and stays low for a given number of clk cycles, and the CTU is offered from the first falling edge of clk
-  // after the reset pulse. The written DEPTH must reach the tree when rst_n fell before cfg_ack and cfg_ack rose
-  // before original 0 was taken. The configuration slot allows either tree otherwise.
+  // One position: rst_n falls a given number of quarter clk cycles after the rise of cfg_req of the DEPTH write,
+  // and the first CTU is offered from the first falling edge of clk after the reset pulse. Its original 0 is
+  // taken in the hold-off, before any write can be served again, so it must give the reset tree. A second CTU
+  // follows once the write's handshake is over and must show the DEPTH that the read-backs expect.
   task automatic tree_position(int quarters, int pulse);
     logic [31:0] value;
-    realtime write_acked, offset, rise_time;
-    bit write_done, pulse_done, open, bound, is_written, is_reset;
+    realtime write_acked, first_time;
+    bit write_done, open, is_written, is_reset, second_written, second_reset;
     int rise_count, edges;
-    string relation;
+    tree_t first_tree;
 
     errors = 0;
     reset_both();
-    offset = real'(quarters) * CLK_PERIOD / 4.0;
-    pulse_done = 1'b0;
     rise_count = 0;
+    pulse_done = 1'b0;
 
     fork
       begin
-        wait (cfg_req === 1'b1);
-        #(offset);
-        rst_n = 1'b0;
-        #(real'(pulse) * CLK_PERIOD);
-        rst_n = 1'b1;
-        rise_time = $realtime;
+        clk_pulse(quarters, pulse);
         rise_count = clock_count;
-        pulse_done = 1'b1;
       end
       access(1'b1, DEPTH_ADDRESS, NO_SPLIT, value, write_acked, write_done);
       begin
@@ -546,6 +613,8 @@ module reset_write_tb #(
         run_ctu(8'(quarters));
       end
     join
+    first_tree = tree;
+    first_time = original_time;
 
     // original 0 must be taken while the clk side still holds requests off
     edges = original_edge - rise_count;
@@ -554,23 +623,107 @@ module reset_write_tb #(
       fail($sformatf("original 0 taken at clk edge %0d after rst_n rose, later than %0d", edges, HOLDOFF));
 
     open = write_acked > 0.0 && fall_time < write_acked;
-    bound = open && original_edge != 0 && write_acked < original_time;
-    is_written = same_tree(tree, written_tree);
-    is_reset = same_tree(tree, reset_tree);
-    if (tree.size() != 0 && !is_written && !is_reset)
-      fail({"tree matches neither reference:", show_tree(tree)});
-    if (bound && is_reset) fail("tree shows the reset DEPTH, though cfg_ack rose before original 0 was taken");
-    if (open && write_acked < rise_time) low_acks++;
-    if (bound) bound_positions++;
+    is_written = same_tree(first_tree, written_tree);
+    is_reset = same_tree(first_tree, reset_tree);
+    if (first_tree.size() != 0 && !is_written && !is_reset)
+      fail({"first tree matches neither reference:", show_tree(first_tree)});
+    if (open && write_acked < first_time && is_reset)
+      fail("first tree shows the reset DEPTH, though cfg_ack rose before original 0 was taken");
+    if (original_edge != 0 && edges <= HOLDOFF && is_written)
+      fail($sformatf("first tree shows the written DEPTH, though original 0 was taken at clk edge %0d %s", edges,
+                     "after rst_n rose, in the hold-off"));
 
-    if (errors == 0) passed++;
-    else failed++;
-    relation = write_acked == 0.0 ? "no ack            " : !open ? "acked             " :
-               bound ? "open, ack first   " : "open, orig 0 first";
-    $display("%-16s pulse %2d  offset %2d/4 clk %6.3f ns  fall-ack %s  %s  original 0 at edge %2d  tree %s  %s",
-             "DEPTH", pulse, quarters, offset,
-             write_acked > 0.0 ? $sformatf("%8.3f ns", fall_time - write_acked) : "    none   ", relation, edges,
-             is_written ? "written" : is_reset ? "reset  " : "other  ", errors == 0 ? "PASS" : "FAIL");
+    run_ctu(8'(quarters) ^ 8'h80);
+    second_written = same_tree(tree, numbered(written_tree, 1));
+    second_reset = same_tree(tree, numbered(reset_tree, 1));
+    if (write_done && open && !second_written)
+      fail({"second tree does not show the written DEPTH, though the write was open when rst_n fell:",
+            show_tree(tree)});
+    if (write_done && !open && !second_reset)
+      fail({"second tree does not show the reset DEPTH, though cfg_ack rose before rst_n fell:", show_tree(tree)});
+
+    count_relation(write_acked);
+    count_position();
+    $display("%-16s pulse %2d  offset %2d/4 clk %6.3f ns  fall-ack %s  %s  original 0 at edge %2d  tree %s then %s  %s",
+             "DEPTH", pulse, quarters, real'(quarters) * CLK_PERIOD / 4.0, fall_to_ack(write_acked),
+             relation(write_acked), edges, tree_name(is_written, is_reset), tree_name(second_written, second_reset),
+             errors == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // power-up part: a random start state, then both resets at their minimum lengths, falling at the given times
+  // in ps, and a read of every read-write register
+  // The pulses overlap in the first eight timings. In the next four rst_n ends before cfg_rst_n falls, and in the
+  // last four cfg_rst_n ends before rst_n falls.
+  localparam int TIMINGS = 16;
+  localparam int CFG_FALL_PS [TIMINGS] = '{
+    810, 3270, 1500, 500, 1000, 7900, 6000, 2000,
+    11000, 15000, 20000, 60000,
+    500, 500, 500, 500};
+  localparam int RST_FALL_PS [TIMINGS] = '{
+    3270, 810, 1500, 25000, 30000, 400, 2000, 5000,
+    400, 400, 400, 400,
+    33000, 36500, 45000, 80000};
+
+  localparam int READ_WRITE = 16;
+  localparam logic [5:0] READ_WRITE_ADDRESS [READ_WRITE] = '{
+    6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h08, 6'h09, 6'h0A, 6'h0B, 6'h0C, 6'h10, 6'h11, 6'h12, 6'h13, 6'h14};
+  localparam logic [31:0] READ_WRITE_RESET [READ_WRITE] = '{
+    32'h0000_0000, 32'h0000_0010, 32'h0303_0201, 32'h0000_0404, 32'h0000_0002, 32'h0020_1010,
+    32'h0000_0010, 32'h0000_0010, 32'h0000_0010, 32'h0000_0010, 32'h0000_0010,
+    32'h0000_0004, 32'h0000_0004, 32'h0000_0004, 32'h0000_0004, 32'h0000_0004};
+
+  function automatic int start_argument();
+    int value = 0;
+    void'($value$plusargs("start=%d", value));
+    return value;
+  endfunction
+
+  task automatic power_up_run(int start);
+    int timing;
+    realtime cfg_fall, rst_fall;
+    logic [31:0] value;
+    realtime acked;
+    bit done;
+    int wrong;
+
+    errors = 0;
+    wrong = 0;
+    timing = start % TIMINGS;
+    cfg_fall = real'(CFG_FALL_PS[timing]) * 0.001;
+    rst_fall = real'(RST_FALL_PS[timing]) * 0.001;
+
+    // The design's own checks are armed by the first rst they see and compare clock edge counts that no reset
+    // clears, so a random start state can trip them at any time. They are kept off in this part.
+    $assertoff;
+    fork
+      begin
+        #(cfg_fall);
+        cfg_rst_n = 1'b0;
+        #(real'(CFG_PULSE) * CFG_PERIOD);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        #(rst_fall);
+        rst_n = 1'b0;
+        #(real'(PULSE) * CLK_PERIOD);
+        rst_n = 1'b1;
+      end
+    join
+    armed = 1'b1;
+
+    for (int index = 0; index < READ_WRITE; index++) begin
+      access(1'b0, READ_WRITE_ADDRESS[index], 32'h0, value, acked, done);
+      if (!done) break;
+      if (value !== READ_WRITE_RESET[index]) begin
+        wrong++;
+        fail($sformatf("register %02h reads %h after both resets, reset value %h", READ_WRITE_ADDRESS[index],
+                       value, READ_WRITE_RESET[index]));
+      end
+    end
+
+    count_position();
+    $display("power-up %0d  cfg_rst_n at %0.3f ns, rst_n at %0.3f ns  %0d of %0d registers wrong  %s", start,
+             cfg_fall, rst_fall, wrong, READ_WRITE, errors == 0 ? "PASS" : "FAIL");
   endtask
 
   function automatic string part_argument();
@@ -581,16 +734,28 @@ module reset_write_tb #(
 
   string part = part_argument();
 
+  // the sweep must reach writes both open and acknowledged when rst_n fell
+  function automatic void sweep_reach(string name);
+    bit reached = open_positions > 0 && acked_positions > 0;
+    if (reached) passed++;
+    else failed++;
+    $display("%-16s %0d positions with the write open when rst_n fell, %0d with it acknowledged  %s", name,
+             open_positions, acked_positions, reached ? "PASS" : "FAIL");
+  endfunction
+
   initial begin
     $display("reset_write: %s, LANES %0d, clk %0.3f ns, cfg_clk %0.3f ns from %0d ps", part, LANES, CLK_PERIOD,
              CFG_PERIOD, cfg_phase_ps);
-    if (part == "reads") begin
+    if (part == "reads" || part == "cfg_reset") begin
       for (int index = 0; index < REGISTERS; index++) begin
         for (int quarters = 0; quarters < POSITIONS; quarters++)
-          position(index, quarters, PULSE);
+          if (part == "reads") position(index, quarters, PULSE);
+          else cut_position(index, quarters, PULSE);
         for (int quarters = 0; quarters < POSITIONS; quarters += LONG_STEP)
-          position(index, quarters, LONG_PULSE);
+          if (part == "reads") position(index, quarters, LONG_PULSE);
+          else cut_position(index, quarters, LONG_PULSE);
       end
+      sweep_reach(part);
     end else if (part == "trees") begin
       reference(1'b0);
       reference(1'b1);
@@ -598,22 +763,15 @@ module reset_write_tb #(
         tree_position(quarters, PULSE);
       for (int quarters = 0; quarters < TREE_END; quarters += LONG_STEP)
         tree_position(quarters, LONG_PULSE);
-
-      // the sweep must reach the positions that the write-back is for
-      if (low_acks > 0 && bound_positions > 0) passed++;
-      else failed++;
-      $display("%-16s %0d positions with cfg_ack while rst_n was low, %0d with cfg_ack before original 0  %s",
-               "DEPTH", low_acks, bound_positions, low_acks > 0 && bound_positions > 0 ? "PASS" : "FAIL");
+      sweep_reach("DEPTH");
+    end else if (part == "power_up") begin
+      power_up_run(start_argument());
     end else begin
       $fatal(1, "reset_write: unknown part %s", part);
     end
 
-    // the limit on cfg_ack in the clk reset must have been met at least once
-    if (reset_acks > 0) passed++;
-    else failed++;
-    $display("reset_write: %0d cfg_ack rises in a clk reset, latest %0.3f ns after rst_n fell, %0d within %0.3f ns %s",
-             reset_acks, latest_reset_ack, near_acks, RESET_ACK_NEAR,
-             $sformatf("of the %0.3f ns limit  %s", RESET_ACK_LIMIT, reset_acks > 0 ? "PASS" : "FAIL"));
+    $display("reset_write: %0d cfg_ack rises from the fall of rst_n to clk edge %0d after its rise", held_acks,
+             HOLD_EDGES);
     $display("reset_write: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "reset_write: %0d positions failed", failed);
     $finish;
