@@ -76,6 +76,9 @@ Changes after the freeze
    * - 3d00b25
      - the register port sees ``rst_n`` through a ``cfg_clk`` reset synchronizer of its own, completes a request only from an acknowledge seen low since ``rst_n`` was last seen low, and holds a write's request two ``cfg_clk`` cycles after ``cfg_ack`` (through the ``clk`` reset when ``rst_n`` was low by then); the register file puts a write that is still requested back in the first cycle after its reset ends
      - the locked bench's run ``test=reset_phase`` seed 7 read ``LAMBDA`` as 0x10 after writes of 0xd0 to 0xdf that were open when ``rst_n`` fell and whose ``cfg_ack`` rose while the ``clk`` side was in reset (11 errors); the written value was lost, against the interface document's ``rst_n`` row
+   * - a45c2ff
+     - ``rst_n`` reaches the register port directly, at a sampling register and the setting of ``acknowledge_level``, so that no ``cfg_ack`` rises once ``rst_n`` is low. The synchronized ``clk`` reset closes any open request and holds a new one off, and the request is raised again after the reset. The register file's put-back, the port's served flag and its count are removed
+     - the put-back of ``3d00b25`` wrote any write request seen in the first cycle after the ``clk`` reset, including a request flip-flop left at 1 by power-up (``RATE_TERNARY`` read 0x9d48 after both resets on 3 of 300 random start states), and a ``cfg_rst_n`` right after a ``cfg_ack`` raised inside a 40-cycle ``clk`` reset lost the write (``LAMBDA`` 0x10 instead of 0x113). ``tb/run_reset_write`` on the RTL of ``8567a55`` fails in its parts ``reads``, ``trees``, ``cfg_reset`` and ``power_up``
 
 The first change adds two reset terms and takes two registers off the output clock gate. It leaves the outline and the bumps as they were.
 
@@ -86,3 +89,5 @@ The statistics copy adds 324 flip-flops (320 data, 4 quadrant) and two clock gat
 The clock gates add ten ICG cells and take the macros' clock pins off the tree; the wrappers' checks add registers that only assertions read, which synthesis removes (137 ICGs and 109,744 cells after synthesis against 127 and 109,769 before, ``build/arno_sda/reports/1_synth_stat.txt``). The outline and the bumps stay as they were.
 
 The register port's change adds six flip-flops (the two of the new reset synchronizer, which stay off the scan chains, a fresh-acknowledge flag, a served flag and a two-bit count): 14,069 flip-flops, 139 ICGs and 110,977 cells after synthesis, 19,937 um2 of synthesized cell area against 109,849 cells and 19,805 um2 before it (``build/arno_sda/reports/1_synth_stat.txt`` of place-9). ABC maps the combinational logic of the whole design differently after the change, which gives most of the difference. The outline and the bumps stay as they were.
+
+The change of ``a45c2ff`` removes three flip-flops (the served flag and the two-bit count) and adds one (``clk_reset_sample``): 14,067 flip-flops, 139 ICGs and 110,948 cells after synthesis, 19,935 um2 (``build/arno_sda/reports/1_synth_stat.txt`` of the 2026-12-29 build at that commit). The outline and the bumps stay as they were.

@@ -4,7 +4,7 @@ Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder co
 
 ![Routed design at W = 268.974 um (route-9): the cost banks stand in two rows along the west arm's edges, the statistics memories in its east part](doc/images/layout.png)
 
-The picture shows the final routed database of route-9, rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. route-9 is built from the RTL before the register port's change of commit `3d00b25`, so it is not a layout of the present RTL. The target table below is still route-5g's, Release 1.1, except where route-9 or route-8 is named.
+The picture shows the final routed database of route-9, rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. route-9 is built from the RTL before the register port's changes of commits `3d00b25` and `a45c2ff`, so it is not a layout of the present RTL. The target table below is still route-5g's, Release 1.1, except where route-9 or route-8 is named.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures come from the runs named; `runs/runs.rst` lists them. route-5g is the la
 
 RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps, and lists the changes made since, each with its reason.
 
-The RTL changed after Release 1.1 for power (`runs/rtl_freeze.rst`, `runs/power.rst`), and again at commit `3d00b25`, where the register port keeps a write that is open when `rst_n` falls (`runs/rtl_freeze.rst`). The figures above are route-5g's, built from the RTL of commit `4edf688`, or route-9's, built from the RTL before `3d00b25`. No layout of the present RTL has been routed or signed off yet.
+The RTL changed after Release 1.1 for power (`runs/rtl_freeze.rst`, `runs/power.rst`), again at commit `3d00b25`, where the register port keeps a write that is open when `rst_n` falls, and at commit `a45c2ff`, where no `cfg_ack` rises once `rst_n` is low, nothing is put back as a reset ends and no request outlasts a `clk` reset (`runs/rtl_freeze.rst`). The figures above are route-5g's, built from the RTL of commit `4edf688`, or route-9's, built from the RTL before `3d00b25`. No layout of the present RTL has been routed or signed off yet.
 
 Release 1.1 is route-5g, signed off by its release run (`make signoff RELEASE=1` at commit `8023862`): `SIGNOFF PASS arno_sda: 29 passed`, with `signoff/pending` empty (`runs/release.rst`). Its sign-off run (`RECORD=1`, at commit `344f8d5`) ended `SIGNOFF PASS arno_sda: 28 passed` and wrote `runs/signoff.csv`. The project's own checks passed 10 of 10 in both runs, with the same figures: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.0%), floorplan 14/14 (utilization judged on the placed database, 55.5%), clock tree 12/12 (every clock-network pin within 60 ps in both modes at every corner, worst 53.0 ps at SS), shift coverage 3/3, the fault cases of the own checks 6/6, IR maps and bump currents written (up to 26.0 mA a bump at workload, 32.4 mA at 1.25 times).
 
@@ -40,7 +40,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 - Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet, and no routed layout of the present RTL exists. route-9 (commit `54eb1f9`) passed its sign-off run (`make signoff RECORD=1` at commit `9a24285`: `SIGNOFF PASS arno_sda: 28 passed`, `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW against 66 mW, setup +0.772 ps, hold +5.438 ps; `runs/signoff.csv` holds its figures), but it is built from the RTL before the register port's change of commit `3d00b25`, and the project's clock-tree check fails on it (6 of 12: `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` at 73.3 ps at SS against 60 ps). The builds of the present RTL have not reached a detailed route that finished: route-10 (commit `4aeddde`) was stopped in its detailed route, and route-11 (commit `4c28129`, from an empty `build/`) reached its detailed route (global route grt-14: -24.7 ps, no overflow) and was stopped with the session in the detailed route's third iteration at 5,208 violations (`runs/release.rst`, section "Layout of the present RTL"). The chain from an empty `build/` to the GDS now takes about five hours and a half at 12 threads (synthesis 12 min, floorplan and placement 47 min, clock tree 1 h 36 min, then about 3 h with one detailed route), and the sign-off run about an hour more, which is more than one working session; the clock-tree stage spends most of its time in hold repair (7,683 buffers on cts-14, most before scan inputs) and in setup repair into the clocks that the tree puts early (the SRAMs' gates). What is left for the release: a finished route of the present RTL, a `RECORD=1` sign-off and then one `make signoff RELEASE=1` from an empty `build/` at one commit, the clock-tree check on that layout, and the IR maps, bump currents, integration tables and views of the released layout.
 - `tb/pending` holds two rows: `*`, as the lock gives it, and `arno_sda:gatesim`, since there is no routed netlist of the present RTL. The bench passed 24 of 24 on its synthesized and placed netlists (place-9, with a copy of the configuration that names the placed database).
-- The register port's `cfg_ack` can still rise while the `clk` side is in reset, in the first two `cfg_clk` cycles after `rst_n` falls, from an acknowledge sent before the fall, since `rst_n` needs two `cfg_clk` edges to reach the port; the write is then put back as the reset ends (the interface document, section "Register port"). `tb/run_reset_write` measures the latest such rise at 7.863 ns against the bound of 8 ns.
+- `rst_n` reaches two registers of the register port without a synchronizer (`clk_reset_sample` and `acknowledge_level`), so that no `cfg_ack` rises once `rst_n` is low. The `signoff` crossings check takes that entry (scheme other) on its written reason and does not verify it. A fall of `rst_n` inside a register's setup window at the `cfg_clk` edge where `cfg_ack` would rise can give either outcome, as for two events at one edge, and each register has a `cfg_clk` cycle to settle before it is read. `tb/run_reset_write` catches the loss of the one-cycle sample (`tests/cases/reset_write_unsampled_reset.sed`) only at two positions of its sweep, and a request left from power-up only on random start states that hold one (about 1% of those with `rst_n` wholly before `cfg_rst_n`).
 - Hold at FF: route-9's sign-off read +5.438 ps and route-8's +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); route-8 and route-9 went through it (89 and 127 swaps).
 - The repairs' route is a full route of every signal net where it runs: this OpenROAD re-runs pin access and track assignment on every net and works over the whole die in its first iteration, whether the nets keep their wires or not (`runs/eco.rst`). The repairs now pass the first route's database on unchanged where it meets every bar that they work to, and the global-route stage repairs toward those bars. On route-7 setup closed on the first route's extraction with swaps alone, but 38 data pins stood over 320 ps (worst 333.9 ps; the global-route stage repairs data pins to 288 ps on its estimates) and one SRAM clock net at 151 ps, so a build from an empty `build/` still held two full detailed routes.
 - Data slew: the worst data pin of route-5g reads 307.7 ps at SS (309.8 ps at FF), 12 ps under Liberty's 320 ps. The 10% margin of the repairs covered the route's growth on this layout; a repeater stage on the routed database stopped on DRT-1231 when tried on route-5f (`runs/closure.rst`).
@@ -55,7 +55,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
 - The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
-- CI takes about 25 min against an aim of 20, and was not run in a clean clone at the present commit. The directed bench of register writes and its bad cases add about 2 min (45 s and 64 s from cold in the checkout); in a clean clone of commit `d047408` with an empty HOME both passed, as did the model checks. Before them: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
+- CI takes about 25 min against an aim of 20, and was not run in a clean clone at the present commit. The directed bench of the register port and its five bad cases add about 4 min (46 s and 215 s in the checkout at commit `a45c2ff`, beside a placement at nice 10); they were not run in a clean clone at that commit. Before them: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
 
 ## Building
 
@@ -78,7 +78,7 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
 | `tb/run_bench_cases` | the bench built by hand: random starts in which no RTL assertion may fire, and the bad cases of `tests/cases/bench_*`, each of which must fail as its file says |
-| `tb/run_reset_write` | directed bench of register writes across a `clk` reset, reads and a CTU's tree after the reset; `--cases` runs it on the bad RTL of `tests/cases/reset_write_*`, each of which must fail |
+| `tb/run_reset_write` | directed bench of the register port across resets: reads, CTU trees and a `cfg_rst_n` after `cfg_ack` around a `clk` reset, and reads of every read-write register after both resets from random start states; `--cases` runs it on the bad RTL of `tests/cases/reset_write_*`, each of which must fail |
 | `tb/run_activity_probe` | the share of `clk` edges at which each clock gate is open and each SRAM enabled, on the workload |
 | `scripts/power_estimate DB` | workload power of a placed or clock-tree database by cause and unit (gate-level activity, placement parasitics at TT) |
 | `make signoff` | every stage from a clean checkout, then `scripts/run_signoff`: `signoff run signoff/arno_sda.toml` and the project's own checks of the layout (scan shift, four-state reset, clock tree, SLVT share and utilization, IR maps, floorplan and grid targets, the fault cases of the own checks); `RELEASE=1` adds `--release`, where nothing may be open, `RECORD=1` writes `runs/signoff.csv` |
