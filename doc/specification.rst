@@ -468,7 +468,7 @@ The unsampled-reset case is caught only in a window of about 0.46 ns after a ``c
 Mutants that no port sequence shows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Four mutants that the ``signoff`` mutants check draws survive every bench run. Each is argued below to leave every port unchanged under every sequence that the interface document allows, so no bench test is added for them.
+Five mutants that the ``signoff`` mutants check draws survive every bench run. Each is argued below to leave every port unchanged under every sequence that the interface document allows, so no bench test is added for them.
 
 The early termination run takes seed 7. After the statistics copy entered the RTL, the draw held a stuck bit of lane 0's lower-neighbour register, which changes the vertical gradients of upper quadrants and so the flatness of some 8x8s. It survived every run with seed 11. Seed 3 catches it but let a stuck size comparison of ``stats_pack`` survive, which seed 11 had caught. Seed 7 catches both.
 
@@ -488,6 +488,9 @@ The early termination run takes seed 7. After the statistics copy entered the RT
    * - ``split_evaluator``
      - one term of a cost bank's clock enable (a pending leaf record for the bank) is stuck at 1, so the bank's clock gate opens in cycles in which the bank is not accessed
      - The macro does nothing at an edge with ``ce_in`` low and keeps ``rd_out``, and ``ce_in`` is still the granted enable, so every bank read and write, and every value read, is unchanged. Only the macro's clock pin sees more edges. The mutants check did not replace it by its proof.
+   * - ``register_port``
+     - the request register holds its value in no cycle, so it is 1 only in the cycle after ``start`` and the port raises it again at every second ``cfg_clk`` cycle until the request completes
+     - Each rise of the request is one ``clk``-side access with the same held fields, and the port completes on an acknowledge seen while the request is up, so the access is performed one or more times between the rise of ``cfg_req`` and the rise of ``cfg_ack``. A repeated read returns a value from that interval, and a repeated write leaves the same value, which the interface document allows for both (section "Outcomes where requests meet", the rows on ``STATUS`` and ``COUNT``). This is argued from the RTL and the mutants check's run (survivor 2 of the draw at commit ``a45c2ff``), not proved. A bench that counted the accesses would need to read the register file's ``access``, which no port shows.
    * - ``tree_output``
      - the search for the first split child of a node also looks at child positions beyond the node's child count
      - For a binary split, positions 2 and 3 repeat children 0 and 1, and for a ternary split position 3 repeats child 2, so each extra position reads the bank and address of a real child that the node has just read. Its code is therefore the code of a real child, and since the real children come first in the search, the first split child and the number of codes sent are unchanged. Nothing else reads the banks during emission. The equivalence proof cuts the banks out, sees the extra data as free and cannot show this.
