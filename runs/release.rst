@@ -1,10 +1,42 @@
 Releases
 ========
 
-Release 1.1 (route-5g) is the current release. route-10, the first build of the present RTL, is not finished. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+Release 1.1 (route-5g) is the current release. route-12, the build of the present RTL (commit ``a45c2ff``), is not finished, and route-10 and route-11 were builds of the RTL of commit ``3d00b25``. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
 
-Layout of the present RTL (route-10, not finished)
+Layout of the present RTL (route-12, not finished)
 --------------------------------------------------
+
+Commit ``a45c2ff`` changed the register port again (``runs/rtl_freeze.rst``), so route-11 was stopped and the chain was built anew from synthesis with ``make gds NUM_CORES=12`` on 2026-12-29, with the flow of commit ``4c28129``. The stages ran with the project's sign-off of sources and a CI run in a clean clone beside them at nice 5 and 10, which changes their times but not their results at the fixed 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 16:24 to 16:33
+     - 110,948 cells, 14,067 flip-flops, 19,935 um2
+   * - floorplan and placement (place-13)
+     - to 17:08
+     - no setup violation at placement, SLVT 12.3%
+   * - clock tree (cts-17)
+     - to 18:13
+     - ``4_1_tree`` -192.7 ps and -13.8 ns, then -30.3 ps, -1.83 ns, hold +12.4 ps at SS and +4.9 ps at FF, 9,523 hold buffers
+   * - ``5_0_clock``
+     - to 18:30
+     - port registers expected within 35.6 ps of their mean, no clock net over 55 ps after three rounds
+   * - global route (grt-15)
+     - to 18:59
+     - no overflow, -37.7 ps, -1.08 ns, hold +3.5 ps at SS and +0.4 ps at FF, 125,822 cells
+   * - detailed route
+     - from 19:00
+     - stopped with the session
+
+Against cts-14 and grt-14 (route-11, the RTL before ``a45c2ff``), the clock tree took 1 h 9 min instead of 1 h 36 min and started from a smaller TNS (-13.8 ns against -33.4 ns), but its setup repair ended 13.4 ps worse, and the global-route stage ended at -37.7 ps against -24.7 ps. The worst path after the global route's setup repair ended on ``u_split_evaluator.lane[3].shifted[3]``, a data input of the evaluator's window registers. The post-route stages (threshold-voltage swaps and the hold stage) have not run on it, so whether it closes there is not known. Sign-off of the placed database (place-13, a copy of the configuration naming it as ``files.odb``): gatesim 24 of 24, equiv 6 of 6, crossings 9 of 9, the last with the new entry for ``rst_n`` into the register port printed as listed and not verified.
+
+Layout of the RTL of commit 3d00b25 (route-10 and route-11, not finished)
+-------------------------------------------------------------------------
 
 route-9 is built from the RTL before commit ``3d00b25``, which changed the register port so that a write open when ``rst_n`` falls is kept (``runs/rtl_freeze.rst``). So it is not a layout of the present RTL, and Release 1.2 needs a new build of it. route-10 is that build: ``make cts`` and then ``make gds`` (``NUM_CORES=12``, 12 threads in every stage) from an empty ``build/`` in the checkout, with the content of commit ``4aeddde``. That commit also changes two stages of the flow, each aimed at one cause of route-8's and route-9's second full detailed route:
 

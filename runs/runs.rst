@@ -528,3 +528,30 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 5,208
      - 
      - ``release.rst``
+   * - place-13
+     - synthesis (110,948 cells), floorplan and placement of commit ``a45c2ff`` from an empty stage chain, 12 threads: 0 setup violations at placement, SLVT 12.3%; synthesis 10 min, floorplan and placement 35 min; gatesim 24/24, equiv 6/6 and crossings 9/9 on its placed database
+     - +0.5
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - cts-17
+     - clock tree of place-13 with the wire cuts (16, 3 and 1 clock nets over 45 ps in the three rounds, 10 register clock pins buffered): ``4_1_tree`` -192.7 ps, -13.8 ns, hold -82.2 ps at SS and -58.8 ps at FF; setup repair to -30.0 ps; 9,523 hold buffers; 124,809 cells; 1 h 9 min
+     - -30.3
+     - -1.83
+     - +4.9
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - grt-15
+     - ``5_0_clock`` of cts-17 (4, 2 and 0 clock nets over 55 ps in the three rounds; the register tree's root on ``delaynet_49_clk`` through ``grt_balbuf``, port registers expected within 35.6 ps of their mean), 17 min, and the global-route stage (314 buffers for data slew and loads, setup repair to -57.1 ps and -10.1 ns, 609 hold buffers, 2,747 cells to SLVT), 28 min; 125,822 cells (route-12, commit ``a45c2ff``)
+     - -37.7
+     - -1.08
+     - +0.4
+     - 0
+     - 
+     - 
+     - ``release.rst``
