@@ -33,7 +33,7 @@ Commit ``a45c2ff`` changed the register port again (``runs/rtl_freeze.rst``), so
      - from 19:00
      - stopped with the session
 
-Against cts-14 and grt-14 (route-11, the RTL before ``a45c2ff``), the clock tree took 1 h 9 min instead of 1 h 36 min and started from a smaller TNS (-13.8 ns against -33.4 ns), but its setup repair ended 13.4 ps worse, and the global-route stage ended at -37.7 ps against -24.7 ps. The worst path after the global route's setup repair ended on ``u_split_evaluator.lane[3].shifted[3]``, a data input of the evaluator's window registers. The post-route stages (threshold-voltage swaps and the hold stage) have not run on it, so whether it closes there is not known. Sign-off of the placed database (place-13, a copy of the configuration naming it as ``files.odb``): gatesim 24 of 24, equiv 6 of 6, crossings 9 of 9, the last with the new entry for ``rst_n`` into the register port printed as listed and not verified.
+Against cts-14 and grt-14 (route-11, the RTL before ``a45c2ff``), the clock tree took 1 h 9 min instead of 1 h 36 min and started from a smaller TNS (-13.8 ns against -33.4 ns), but its setup repair ended 13.4 ps worse, and the global-route stage ended at -37.7 ps against -24.7 ps. The stage's report (``5_1_setup.rpt``) puts four of the five worst paths on one start, ``u_split_evaluator.slot_state[94]``, into ``slot_wait``. The worst (-37.7 ps at SS) is launched at 421.5 ps through the clock gate of ``window[3]`` and two buffer levels after it, and captured at 314.9 ps on a leaf of the register tree, so 106.6 ps of skew stand against it. Its launching flip-flop is an SDFHx1 whose QN drives 8 loads at 105.6 ps of slew (103.5 ps from clock to output). The fifth runs from ``r_address[6]`` into ``lane[3].shifted[3]``. The post-route stages (threshold-voltage swaps and the hold stage) have not run on it, so whether it closes there is not known. Sign-off of the placed database (place-13, a copy of the configuration naming it as ``files.odb``): gatesim 24 of 24, equiv 6 of 6, crossings 9 of 9, the last with the new entry for ``rst_n`` into the register port printed as listed and not verified.
 
 Layout of the RTL of commit 3d00b25 (route-10 and route-11, not finished)
 -------------------------------------------------------------------------
