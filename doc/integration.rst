@@ -147,7 +147,7 @@ The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input, a ``BUFx8_ASAP7_7
 Scan test
 ---------
 
-Every register except the reset synchronizers lies on one of 16 chains from ``scan_in[n]`` to ``scan_out[n]``, balanced within 10% and stitched by location, with a lockup latch where a chain changes clock. Some cells invert, so a pattern is compared with the chain's recorded polarity. The chains exist only in the placed netlist, and the RTL ties ``scan_out`` to 0. In test, ``test_mode`` is 1 through shift and capture, and the tester holds ``rst_n`` and ``cfg_rst_n`` high. ``scan_en`` at 1 selects the scan inputs and opens the clock gates.
+Every register except the reset synchronizers and the register port's sample of ``rst_n`` (``clk_reset_sample``), which take a reset port at their data input, lies on one of 16 chains from ``scan_in[n]`` to ``scan_out[n]``, balanced within 10% and stitched by location, with a lockup latch where a chain changes clock. Some cells invert, so a pattern is compared with the chain's recorded polarity. The chains exist only in the placed netlist, and the RTL ties ``scan_out`` to 0. In test, ``test_mode`` is 1 through shift and capture, and the tester holds ``rst_n`` and ``cfg_rst_n`` high. ``scan_en`` at 1 selects the scan inputs and opens the clock gates.
 
 The tester drives ``clk`` and ``cfg_clk`` from one 100 MHz source, in phase at the pins. Both clocks pulse in each shift cycle. Each capture cycle pulses exactly one of the two clocks and holds the other low, because the register handshake's paths between the domains are not timed for hold when both capture together (the specification, section "Scan test").
 
