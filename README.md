@@ -55,7 +55,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
 - The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
-- CI takes about 25 min against an aim of 20, and was not run in a clean clone at the present commit. The directed bench of the register port and its five bad cases add about 4 min (133 s and 335 s in a clean clone of commit `32dbf3c` with an empty HOME, beside route-12's stages, where the whole run took 65 min and failed only `make check-floorplan`, on `clk_reset_sample` off the scan chains, which the check now allows). At commit `0756b09` the same run, alone on the machine, passed 8 of 8 in 64 min. Before them: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
+- CI took 64 min at commit `0756b09` against an aim of 20, most of it (3,095 s) in synthesis, floorplan and placement, which took about 21 min in earlier runs; the cause of that slowdown was not looked into. The directed bench of the register port and its five bad cases add about 4 min (133 s and 335 s in a clean clone of commit `32dbf3c` with an empty HOME, beside route-12's stages, where the whole run took 65 min and failed only `make check-floorplan`, on `clk_reset_sample` off the scan chains, which the check now allows). At commit `0756b09` the same run, alone on the machine, passed 8 of 8 in 64 min. Before them: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
 
 ## Building
 
