@@ -55,7 +55,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 - OpenROAD's grid solver reported the west rails unconnected when M9 straps stood between the bump columns, so M8 alone carries current between the columns (`runs/power_grid.rst`).
 - `make views` rebuilt every view from route-5g and `scripts/check_views` passed on them (0 failed, 1,149 s, beside the release run). The LEF abstract now obstructs M1 to M9 over the whole L, with windows at the pins: 3,435 rectangles, 0.4 MB (route-5f's, the drawn shapes: 162 MB). `tests/cases/views_damage` on copies of these views, damaged nine ways (the abstract's size, a pin, an obstruction layer, one in the notch, part of M7's cover, the model's setup and clock-to-output, the SPEF, the SDC), saw `scripts/check_views` fail with each (0 failed).
 - The sign-off and release runs of route-5g used databases already built: synthesis to `5_3_eco` by earlier commits (route-5), found up to date by their content stamps, and `5_4_eco_repair` to the GDS by the flow of commit `8ac209d`. No run from an empty `build/` was made at these commits (`runs/release.rst`).
-- CI took 64 min at commit `0756b09` against an aim of 20, most of it (3,095 s) in synthesis, floorplan and placement, which took about 21 min in earlier runs; the cause of that slowdown was not looked into. The directed bench of the register port and its five bad cases add about 4 min (133 s and 335 s in a clean clone of commit `32dbf3c` with an empty HOME, beside route-12's stages, where the whole run took 65 min and failed only `make check-floorplan`, on `clk_reset_sample` off the scan chains, which the check now allows). At commit `0756b09` the same run, alone on the machine, passed 8 of 8 in 64 min. Before them: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
+- CI took 64 min at commit `0756b09` against an aim of 20, most of it (3,095 s) in synthesis, floorplan and placement, which took about 21 min in earlier runs; the machine is the likelier cause than the design: on 2026-12-30, `make synth` of commit `6574572` in a work tree of its own, beside route-12's detailed route, took 9 min 53 s (573 s of CPU in Yosys) where its record says 5 min, and of commit `9585b42` 10 min 38 s (602 s) in the same conditions; each gave its recorded area (19,805 and 19,935 um2). Placement was not compared. The directed bench of the register port and its five bad cases add about 4 min (133 s and 335 s in a clean clone of commit `32dbf3c` with an empty HOME, beside route-12's stages, where the whole run took 65 min and failed only `make check-floorplan`, on `clk_reset_sample` off the scan chains, which the check now allows). At commit `0756b09` the same run, alone on the machine, passed 8 of 8 in 64 min. Before them: `.ci/run` in a clean clone of commit `6574572` with an empty HOME, at nice 10 beside the build route-8's clock tree and global route, passed 6 of 6 in 1,400 s: model checks 22 s, synthesis, floorplan and placement 1,286 s with the sign-off of sources (177 s) beside them, the early sign-off 88 s, the floorplan and layout targets 4 s. (At commit `f53a61e` it took 1,961 s with a trial's global route beside it.) The flow's own placement, timing and routability driven, is most of it, so CI cannot reach 20 min while it runs that placement.
 
 ## Building
 
@@ -81,6 +81,7 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `tb/run_reset_write` | directed bench of the register port across resets: reads, CTU trees and a `cfg_rst_n` after `cfg_ack` around a `clk` reset, and reads of every read-write register after both resets from random start states; `--cases` runs it on the bad RTL of `tests/cases/reset_write_*`, each of which must fail |
 | `tb/run_activity_probe` | the share of `clk` edges at which each clock gate is open and each SRAM enabled, on the workload |
 | `scripts/power_estimate DB` | workload power of a placed or clock-tree database by cause and unit (gate-level activity, placement parasitics at TT) |
+| `scripts/register_tree_shift.tcl`, `scripts/failing_skew.py` | a what-if probe, not a stage: the failing setup paths of a placed or globally routed database at SS, on its estimates, with their launch and capture clock arrivals and the clock gate above each launch, then the register tree's root moved later by one to three buffers (usage in the script's header) |
 | `make signoff` | every stage from a clean checkout, then `scripts/run_signoff`: `signoff run signoff/arno_sda.toml` and the project's own checks of the layout (scan shift, four-state reset, clock tree, SLVT share and utilization, IR maps, floorplan and grid targets, the fault cases of the own checks); `RELEASE=1` adds `--release`, where nothing may be open, `RECORD=1` writes `runs/signoff.csv` |
 
 `build/` holds every result and is not committed. `.ci/run` is the landing check and the project's test command: the model checks, the directed bench of register writes across a `clk` reset with its bad cases (`tb/run_reset_write`, `tb/run_reset_write --cases`), `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement (those groups read only the RTL and the bench), `signoff run --early` on the placed database, the floorplan, scan and grid targets (`make check-floorplan`) and `scripts/check_layout` on the placed database. The clock tree, routing and the own checks of the layout, with `tests/run_check_faults` showing each of them failing on a bad input, run in `make signoff`. Every flow stage runs at `FLOW_THREADS` = 12 threads whatever `NUM_CORES` is, and each stage's content stamp holds that count, so a build from an empty `build/` repeats the last; `NUM_CORES` sets only the views' sessions and the sign-off's jobs.
