@@ -1,10 +1,10 @@
 Releases
 ========
 
-Release 1.1 (route-5g) is the current release. route-12, the build of the present RTL (commit ``a45c2ff``), is not finished, and route-10 and route-11 were builds of the RTL of commit ``3d00b25``. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+Release 1.1 (route-5g) is the current release. route-12 and route-13, the builds of the present RTL (commit ``a45c2ff``), are not finished, and route-10 and route-11 were builds of the RTL of commit ``3d00b25``. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
 
-Layout of the present RTL (route-12, not finished)
---------------------------------------------------
+Layout of the present RTL (route-12 and route-13, not finished)
+---------------------------------------------------------------
 
 Commit ``a45c2ff`` changed the register port again (``runs/rtl_freeze.rst``), so route-11 was stopped and the chain was built anew from synthesis with ``make gds NUM_CORES=12`` on 2026-12-29, with the flow of commit ``4c28129``. The stages ran with the project's sign-off of sources and a CI run in a clean clone beside them at nice 5 and 10, which changes their times but not their results at the fixed 12 threads.
 
@@ -48,6 +48,35 @@ Commit ``a45c2ff`` changed the register port again (``runs/rtl_freeze.rst``), so
 Against cts-14 and grt-14 (route-11, the RTL before ``a45c2ff``), the clock tree took 1 h 9 min instead of 1 h 36 min and started from a smaller TNS (-13.8 ns against -33.4 ns), but its setup repair ended 13.4 ps worse, and the global-route stage ended at -37.7 ps against -24.7 ps. The stage's report (``5_1_setup.rpt``) puts four of the five worst paths on one start, ``u_split_evaluator.slot_state[94]``, into ``slot_wait``. The worst (-37.7 ps at SS) is launched at 421.5 ps through the clock gate of ``window[3]`` and two buffer levels after it, and captured at 314.9 ps on a leaf of the register tree, so 106.6 ps of skew stand against it. Its launching flip-flop is an SDFHx1 whose QN drives 8 loads at 105.6 ps of slew (103.5 ps from clock to output). The fifth runs from ``r_address[6]`` into ``lane[3].shifted[3]``. On the routed database's extraction (``5_3_eco``) the worst path, at -45.5 ps, runs from ``buffer[3].location[1]`` into ``lane[1].shifted[3]``, gate branch against gate branch as at global route; the threshold-voltage swaps took setup to -10.9 ps and the repairs to 0.0 ps on their estimates, which the repairs' full route and the sign-off's extraction have still to confirm. Sign-off of the repaired netlist (``5_4_eco_repair``, a copy of the configuration naming it as ``files.odb``, 2026-12-30): gatesim 24 of 24, equiv 6 of 6, crossings 9 of 9. Its only later changes are the route of the repairs, threshold-voltage swaps and fill, so this is the netlist that the final layout will hold up to cells' flavors; the bench on the final netlist has still to run in the sign-off run. Sign-off of the placed database (place-13, a copy of the configuration naming it as ``files.odb``): gatesim 24 of 24, equiv 6 of 6, crossings 9 of 9, the last with the new entry for ``rst_n`` into the register port printed as listed and not verified.
 
 The failing paths of grt-15 were read again with ``scripts/register_tree_shift.tcl`` on its database (2026-12-30, the global route's estimates, ``PARASITICS=global_routing``), which gives the stage's figures (-37.7 ps, -1,082 ps, hold +3.5 ps at SS and +0.4 ps at FF), and ``scripts/failing_skew.py`` on its report: 99 failing endpoints, every one launched by a register under a clock gate, and launched on average 78.5 ps after its capture (clock arrivals of about 390 to 421 ps against 309 to 345 ps). 29 of them are captured on the register tree, which ``5_0_clock`` hangs through ``grt_balbuf``; the rest are captured under other clock gates that hang higher in the tree, such as ``lane[3]`` (312 ps) against ``u_gate_r``'s clone (397 ps). By gate: ``window[3]`` 28, ``u_gate_r``'s first clone 27, ``buffer[3]`` 8, the second clone of ``u_gate_r`` 8, ``buffer[4]`` 6. So the miss is one of clock skew between gate branches, not of long logic alone. The same script on the placement estimates (its default) reads -7.3 ps with 4 failing endpoints, all from ``window[2]`` into ``slot_wait`` on the register tree, and then moves the register tree's root later by one, two and three BUFx16f: +2.9 ps with one (hold at FF from -3.3 to +0.1 ps), +2.6 ps with two, -17.5 ps with three. It does not judge the ``clk`` port skew, and ``5_0_clock``'s own trials of a later root (``delaynet_50_clk`` through a buffer: port registers within 56.5 ps of their mean, against the 47.15 ps limit) say that one buffer more would fail it. No change was made from this.
+
+route-12's build folder did not survive: on 2026-12-30 the machine came back without it, so nothing of route-12 could be carried on, and its repairs' route was never finished. route-13 is the same chain built again from an empty ``build/`` at commit ``f28bf4b``, with ``make gds NUM_CORES=12`` started at 15:30 in the checkout, nothing else running beside it. Nothing in ``rtl/``, ``constraints/``, ``flow/`` or the Makefile changed between ``a45c2ff`` (``4c28129`` for the flow) and that commit. Every stage that finished gave route-12's figures and cell counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result, the same as route-12's
+   * - synthesis
+     - 15:30 to 15:41
+     - 19,935 um2
+   * - floorplan and placement
+     - to 16:16
+     - SLVT 12.3%
+   * - clock tree
+     - to 17:22
+     - ``4_1_tree`` -192.7 ps, hold -82.2 ps at SS and -58.8 ps at FF; 9,523 hold buffers; -30.3 ps, -1.83 ns, hold +12.4 ps at SS and +4.9 ps at FF, 124,809 cells
+   * - ``5_0_clock``
+     - to 17:39
+     - port registers within 35.6 ps of their mean at SS after the stage
+   * - global route
+     - to 18:10
+     - -37.7 ps, -1.08 ns, hold +3.5 ps at SS and +0.4 ps at FF, 125,822 cells
+   * - detailed route
+     - 18:10 to 21:48
+     - 0 violations after five iterations (37,380, 5,453, 4,017, 119, 4), 754,815 um of wire, peak 41,974 MB by the router's count; 3 h 26 min of router time with pin access
+
+The build was stopped with the session after ``5_2_route.odb`` was saved, in ``5_3_eco``. So route-13 has no post-route repair, no repairs' route, no GDS and no sign-off. ``make gds NUM_CORES=12`` goes on from ``5_2_route`` where the build folder survives; what is left is about 18 min of post-route repair, a full route of the repairs of about 3 h, 30 min of last stages and the sign-off run of about an hour.
 
 Layout of the RTL of commit 3d00b25 (route-10 and route-11, not finished)
 -------------------------------------------------------------------------

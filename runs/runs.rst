@@ -556,11 +556,20 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - ``release.rst``
    * - route-12
-     - detailed route of grt-15, 12 threads, 3 h 01 min (violations 37,380, 5,453, 4,017, 119, 4, 0; peak 42.5 GB; 754,815 um of wire); ``5_3_eco`` on its extraction: -45.5 ps, -1.11 ns, hold +4.7 ps at SS and -5.5 ps at FF, then 391 cells to SLVT in six rounds to -10.9 ps and -0.02 ns, SLVT 16.0%, 8 min; ``5_4_eco_repair`` (needed for setup and a data pin at 114% of its slew limit, 118 slew violations): 39 slew buffers, 2 setup buffers, 693 hold buffers, 1,452 nets to route again, 126,556 cells, on its estimates setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF, no slew violation, 10 min; the repairs' full route was started and stopped with the session
+     - detailed route of grt-15, 12 threads, 3 h 01 min (violations 37,380, 5,453, 4,017, 119, 4, 0; peak 42.5 GB; 754,815 um of wire); ``5_3_eco`` on its extraction: -45.5 ps, -1.11 ns, hold +4.7 ps at SS and -5.5 ps at FF, then 391 cells to SLVT in six rounds to -10.9 ps and -0.02 ns, SLVT 16.0%, 8 min; ``5_4_eco_repair`` (needed for setup and a data pin at 114% of its slew limit, 118 slew violations): 39 slew buffers, 2 setup buffers, 693 hold buffers, 1,452 nets to route again, 126,556 cells, on its estimates setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF, no slew violation, 10 min; the repairs' full route was started and stopped with the session, and the build folder was lost with the machine
      - 0.0
      - 0.0
      - +6.0
      - 
+     - 0
+     - 
+     - ``release.rst``
+   * - route-13
+     - route-12's chain built again from an empty ``build/`` at commit ``f28bf4b`` (same RTL, constraints and flow), 12 threads: synthesis, placement, clock tree, ``5_0_clock`` and global route with route-12's figures and cell counts (11, 35, 66, 17 and 31 min); detailed route 0 violations (37,380, 5,453, 4,017, 119, 4, 0; 754,815 um of wire), as route-12; stopped with the session in ``5_3_eco``; the timing columns are the global route's
+     - -37.7
+     - -1.08
+     - +0.4
+     - 0
      - 0
      - 
      - ``release.rst``

@@ -4,7 +4,7 @@ Arno-SDA is the binary-ternary split decision engine of an MPEG-5 EVC encoder co
 
 ![Routed design at W = 268.974 um (route-9): the cost banks stand in two rows along the west arm's edges, the statistics memories in its east part](doc/images/layout.png)
 
-The picture shows the final routed database of route-9, rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. route-9 is built from the RTL before the register port's changes of commits `3d00b25` and `a45c2ff`, so it is not a layout of the present RTL. The target table below is still route-5g's, Release 1.1, except where route-9 or route-8 is named.
+The picture shows the final routed database of route-9, rebuilt from route-8's clock tree at commit `54eb1f9` (`make image-final`, run by hand on that database), with its signal layers. route-9 is built from the RTL before the register port's changes of commits `3d00b25` and `a45c2ff`, so it is not a layout of the present RTL, and like Release 1.1 it still acknowledges and then loses a register write that is open when `rst_n` falls. The target table below is still route-5g's, Release 1.1, except where route-9 or route-8 is named.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures come from the runs named; `runs/runs.rst` lists them. route-5g is the la
 
 RTL freeze is declared at commit `abdc408`; `runs/rtl_freeze.rst` gives the outline it fixes (W = 268.974 um, H = 179.280 um, box 48,222 um^2, L 38,579 um^2) and its 18 bumps, and lists the changes made since, each with its reason.
 
-The RTL changed after Release 1.1 for power (`runs/rtl_freeze.rst`, `runs/power.rst`), again at commit `3d00b25`, where the register port keeps a write that is open when `rst_n` falls, and at commit `a45c2ff`, where no `cfg_ack` rises once `rst_n` is low, nothing is put back as a reset ends and no request outlasts a `clk` reset (`runs/rtl_freeze.rst`). The figures above are route-5g's, built from the RTL of commit `4edf688`, or route-9's, built from the RTL before `3d00b25`. No layout of the present RTL has been routed or signed off yet.
+The RTL changed after Release 1.1 for power (`runs/rtl_freeze.rst`, `runs/power.rst`), again at commit `3d00b25`, where the register port keeps a write that is open when `rst_n` falls, and at commit `a45c2ff`, where no `cfg_ack` rises once `rst_n` is low, nothing is put back as a reset ends and no request outlasts a `clk` reset (`runs/rtl_freeze.rst`). The figures above are route-5g's, built from the RTL of commit `4edf688`, or route-9's, built from the RTL before `3d00b25`. No layout of the present RTL has been finished or signed off yet. So the last finished layouts, route-9 (the flow of commit `54eb1f9`) and Release 1.1 (route-5g, the RTL of commit `4edf688`), still have the fault that `a45c2ff` mends: a register write open when `rst_n` falls is acknowledged, the `clk` reset then restores the register, and the write is lost (the interface document, section "Resets").
 
 Release 1.1 is route-5g, signed off by its release run (`make signoff RELEASE=1` at commit `8023862`): `SIGNOFF PASS arno_sda: 29 passed`, with `signoff/pending` empty (`runs/release.rst`). Its sign-off run (`RECORD=1`, at commit `344f8d5`) ended `SIGNOFF PASS arno_sda: 28 passed` and wrote `runs/signoff.csv`. The project's own checks passed 10 of 10 in both runs, with the same figures: scan shift 16/16, four-state reset 12/12, layout 3/3 (SLVT 15.0%), floorplan 14/14 (utilization judged on the placed database, 55.5%), clock tree 12/12 (every clock-network pin within 60 ps in both modes at every corner, worst 53.0 ps at SS), shift coverage 3/3, the fault cases of the own checks 6/6, IR maps and bump currents written (up to 26.0 mA a bump at workload, 32.4 mA at 1.25 times).
 
@@ -38,7 +38,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet, and no routed layout of the present RTL exists. route-9 (commit `54eb1f9`) passed its sign-off run (`make signoff RECORD=1` at commit `9a24285`: `SIGNOFF PASS arno_sda: 28 passed`, `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW against 66 mW, setup +0.772 ps, hold +5.438 ps; `runs/signoff.csv` holds its figures), but it is built from the RTL before the register port's change of commit `3d00b25`, and the project's clock-tree check fails on it (6 of 12: `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` at 73.3 ps at SS against 60 ps). route-10 (commit `4aeddde`) and route-11 (commit `4c28129`, global route grt-14 at -24.7 ps with no overflow, stopped in its detailed route at 5,208 violations) were builds of the RTL of commit `3d00b25`, which `a45c2ff` changed again. route-12, the build of the present RTL, reached its global route (grt-15: -37.7 ps, -1.08 ns, hold +0.4 ps at FF, no overflow), its detailed route (0 violations in 3 h 01 min) and the post-route repairs (`5_3_eco` read -45.5 ps on the extraction and -10.9 ps after its swaps; `5_4_eco_repair`: setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF on its estimates, 126,556 cells); the repairs' full route was not finished in the session (`runs/release.rst`, section "Layout of the present RTL"), and `make gds` goes on from `5_4_eco_repair` where the build folder has survived. Every setup miss of grt-15 (99 endpoints) is launched under a clock gate, on average 78.5 ps after its capture, so the clock tree's skew between gate branches is the cause (`scripts/register_tree_shift.tcl`). The chain from an empty `build/` to the GDS now takes about nine hours at 12 threads on this machine (route-12: synthesis 10 min, floorplan and placement 35 min, clock tree 1 h 9 min, `5_0_clock` and global route 46 min, a detailed route of 3 h 01 min, 18 min of post-route repairs, then a full route of their changes, which on route-8 and route-9 took as long as the first route, and the last stages), and the sign-off run about an hour more, which is more than one working session; the clock-tree stage spends most of its time in hold repair (9,523 buffers on cts-17; on cts-14 most were before scan inputs) and in setup repair into the clocks that the tree puts early (the SRAMs' gates). What is left for the release: a finished route of the present RTL, a `RECORD=1` sign-off and then one `make signoff RELEASE=1` from an empty `build/` at one commit, the clock-tree check on that layout, and the IR maps, bump currents, integration tables and views of the released layout.
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet, and no finished layout of the present RTL exists. route-9 (commit `54eb1f9`) passed its sign-off run (`make signoff RECORD=1` at commit `9a24285`: `SIGNOFF PASS arno_sda: 28 passed`, `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW against 66 mW, setup +0.772 ps, hold +5.438 ps; `runs/signoff.csv` holds its figures), but it is built from the RTL before the register port's change of commit `3d00b25`, and the project's clock-tree check fails on it (6 of 12: `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` at 73.3 ps at SS against 60 ps). route-10 (commit `4aeddde`) and route-11 (commit `4c28129`, global route grt-14 at -24.7 ps with no overflow, stopped in its detailed route at 5,208 violations) were builds of the RTL of commit `3d00b25`, which `a45c2ff` changed again. route-12, the build of the present RTL, reached its global route (grt-15: -37.7 ps, -1.08 ns, hold +0.4 ps at FF, no overflow), its detailed route (0 violations in 3 h 01 min) and the post-route repairs (`5_3_eco` read -45.5 ps on the extraction and -10.9 ps after its swaps; `5_4_eco_repair`: setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF on its estimates, 126,556 cells); its repairs' full route was not finished, and its build folder was lost with the machine. route-13 (commit `f28bf4b`, the same RTL, constraints and flow) built the chain again from an empty `build/` on 2026-12-30 and gave route-12's figures and cell counts at every stage to the global route; its detailed route also ended at 0 violations with route-12's wire length (754,815 um), and the build stopped with the session after it, in the post-route repairs (`runs/release.rst`, section "Layout of the present RTL"). `make gds` goes on from the last stage database where the build folder survives; the repairs' full route (about 3 h on this machine), the last stages and the sign-off run (about an hour) are still to run. Every setup miss of grt-15 (99 endpoints) is launched under a clock gate, on average 78.5 ps after its capture, so the clock tree's skew between gate branches is the cause (`scripts/register_tree_shift.tcl`). The chain from an empty `build/` to the GDS now takes about nine hours at 12 threads on this machine (route-12: synthesis 10 min, floorplan and placement 35 min, clock tree 1 h 9 min, `5_0_clock` and global route 46 min, a detailed route of 3 h 01 min, 18 min of post-route repairs, then a full route of their changes, which on route-8 and route-9 took as long as the first route, and the last stages), and the sign-off run about an hour more, which is more than one working session; the clock-tree stage spends most of its time in hold repair (9,523 buffers on cts-17; on cts-14 most were before scan inputs) and in setup repair into the clocks that the tree puts early (the SRAMs' gates). What is left for the release: a finished route of the present RTL, a `RECORD=1` sign-off and then one `make signoff RELEASE=1` from an empty `build/` at one commit, the clock-tree check on that layout, and the IR maps, bump currents, integration tables and views of the released layout.
 - `tb/pending` holds two rows: `*`, as the lock gives it, and `arno_sda:gatesim`, since there is no final netlist of the present RTL. The bench passed 24 of 24 on route-12's netlist after its post-route repairs (`5_4_eco_repair`, with a copy of the configuration that names that database, 2026-12-30; equiv 6 of 6, crossings 9 of 9) and on its synthesized and placed netlists (place-13 of commit `a45c2ff`; equiv 6 of 6, crossings 9 of 9).
 - `rst_n` reaches two registers of the register port without a synchronizer (`clk_reset_sample` and `acknowledge_level`), so that no `cfg_ack` rises once `rst_n` is low. The `signoff` crossings check takes that entry (scheme other) on its written reason and does not verify it. A fall of `rst_n` inside a register's setup window at the `cfg_clk` edge where `cfg_ack` would rise can give either outcome, as for two events at one edge, and each register has a `cfg_clk` cycle to settle before it is read. `tb/run_reset_write` catches the loss of the one-cycle sample (`tests/cases/reset_write_unsampled_reset.sed`) only at two positions of its sweep, and a request left from power-up only on random start states that hold one (about 1% of those with `rst_n` wholly before `cfg_rst_n`).
 - Hold at FF: route-9's sign-off read +5.438 ps and route-8's +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); route-8 and route-9 went through it (89 and 127 swaps).
