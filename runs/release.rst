@@ -75,8 +75,14 @@ route-12's build folder did not survive: on 2026-12-30 the machine came back wit
    * - detailed route
      - 18:10 to 21:48
      - 0 violations after five iterations (37,380, 5,453, 4,017, 119, 4), 754,815 um of wire, peak 41,974 MB by the router's count; 3 h 26 min of router time with pin access
+   * - ``5_3_eco``
+     - to 21:56
+     - extracted -45.5 ps before the swaps (as route-12), then -10.9 ps, -0.02 ns, hold +4.7 ps at SS and -5.5 ps at FF, SLVT 16.0%
+   * - ``5_4_eco_repair``
+     - to 22:02
+     - needed, as on route-12 (118 slew violations); 39 slew buffers, 2 setup buffers, 693 hold buffers, 1,452 nets to route again, 126,556 cells; on its estimates setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF
 
-The build was stopped with the session after ``5_2_route.odb`` was saved, in ``5_3_eco``. So route-13 has no post-route repair, no repairs' route, no GDS and no sign-off. ``make gds NUM_CORES=12`` goes on from ``5_2_route`` where the build folder survives; what is left is about 18 min of post-route repair, a full route of the repairs of about 3 h, 30 min of last stages and the sign-off run of about an hour.
+The repairs' full route (``5_5_eco_route``) had started when the build was stopped at 22:03 to end the session. So route-13 has no repairs' route, no GDS and no sign-off. ``make gds NUM_CORES=12`` goes on from ``5_4_eco_repair`` where the build folder survives; what is left is a full route of the repairs of about 3 h, 30 min of last stages and the sign-off run of about an hour.
 
 Layout of the RTL of commit 3d00b25 (route-10 and route-11, not finished)
 -------------------------------------------------------------------------

@@ -565,10 +565,10 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 
      - ``release.rst``
    * - route-13
-     - route-12's chain built again from an empty ``build/`` at commit ``f28bf4b`` (same RTL, constraints and flow), 12 threads: synthesis, placement, clock tree, ``5_0_clock`` and global route with route-12's figures and cell counts (11, 35, 66, 17 and 31 min); detailed route 0 violations (37,380, 5,453, 4,017, 119, 4, 0; 754,815 um of wire), as route-12; stopped with the session in ``5_3_eco``; the timing columns are the global route's
-     - -37.7
-     - -1.08
-     - +0.4
+     - route-12's chain built again from an empty ``build/`` at commit ``f28bf4b`` (same RTL, constraints and flow), 12 threads: synthesis, placement, clock tree, ``5_0_clock`` and global route with route-12's figures and cell counts (11, 35, 66, 17 and 31 min); detailed route 0 violations (37,380, 5,453, 4,017, 119, 4, 0; 754,815 um of wire), as route-12; ``5_3_eco`` as route-12's, -10.9 ps and -0.02 ns after its swaps, hold -5.5 ps at FF; ``5_4_eco_repair`` as route-12's (126,556 cells, on its estimates setup 0.0 ps, hold +6.0 ps at FF); stopped at the start of the repairs' full route
+     - 0.0
+     - 0.0
+     - +6.0
      - 0
      - 0
      - 
