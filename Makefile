@@ -127,6 +127,11 @@ $(STAMP)/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMP)/route
 	STAGE=detail_route $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# A build folder restored from a checkpoint (below) holds no database before 5_4_eco_repair, so there the chain
+# starts at the repairs' route, once the sources that built the checkpoint are found unchanged
+RESTORED := $(wildcard $(BUILD)/checkpoint/sources.sha256)
+ECO_ROUTE_FROM := $(if $(RESTORED),checkpoint-sources,$(BUILD)/5_4_eco_repair.odb)
+
 # Post-route repair on the extracted parasitics of the routed database, in five stages: threshold-voltage swaps
 # for setup, which keep every wire; swaps for hold, then, only where the database still misses a bar, repairs
 # that add and resize cells (clock-net and data slew, setup, hold) with an incremental global route; the
@@ -146,7 +151,7 @@ $(STAMP)/eco_repair: $(BUILD)/5_3_eco.odb FORCE
 $(BUILD)/5_4_eco_repair.odb: $(STAMP)/eco_repair
 	STAGE=eco_repair $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/5_4_eco_repair.log
 
-$(STAMP)/eco_route: $(BUILD)/5_4_eco_repair.odb FORCE
+$(STAMP)/eco_route: $(ECO_ROUTE_FROM) FORCE
 	$(call stamp,$(BUILD)/5_4_eco_repair.odb flow/kit.tcl flow/supplies.tcl flow/eco_route.tcl,threads=$(FLOW_THREADS))
 
 $(BUILD)/5_5_eco_route.odb: $(STAMP)/eco_route
@@ -209,8 +214,48 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/image_final.tcl flow/image.py
 	STAGE=image_final $(OPENROAD_RUN) flow/stage.tcl 2>&1 | tee $(LOGS)/image_final.log
 
 clean-flow:
-	rm -rf build/flow/orfs $(STAMP)
+	rm -rf build/flow/orfs $(STAMP) $(BUILD)/checkpoint
 	rm -f $(BUILD)/[123456]_* $(BUILD)/bumps.tsv $(BUILD)/klayout.lyt $(LOGS)/[123456]_* $(LOGS)/image* $(BUILD)/reports/[123456]_*
+
+# Checkpoint of the chain after the post-route repairs. The chain from an empty build/ to the GDS takes longer
+# than a working session on the project's machine, and that machine can be replaced between sessions, so the
+# files that the repairs' route, the last stages and the sign-off read are packed, with their stamps and the
+# hashes of every source that the stages up to 5_4_eco_repair read, into a file that is committed
+# (checkpoints/README.md). `make restore` unpacks it into an empty build folder; `make clean-flow` drops it.
+CHECKPOINT ?= checkpoints/$(DESIGN)_5_4_eco_repair.tar.xz
+CHECKPOINT_FILES := 1_synth.v 3_place.odb scan_chains.txt 5_4_eco_repair.odb stamps reports logs
+CHECKPOINT_SOURCES = design.json $(RTL_FILES) flow/config.mk constraints/func.sdc flow/stage.tcl $(FLOW_TCL) \
+	flow/floorplan.tcl flow/taps.tcl flow/grid.tcl flow/pdn.tcl $(SCAN_TCL) flow/place.tcl flow/vt_share.tcl \
+	flow/check_place.tcl flow/reports.tcl flow/clone_gates.tcl flow/repairs.tcl flow/cts.tcl flow/supplies.tcl \
+	flow/grt_clock.tcl flow/swaps.tcl flow/global_route.tcl flow/detail_route.tcl flow/extraction.tcl flow/eco.tcl \
+	flow/eco_repair.tcl
+CHECKPOINT_SETTINGS = $(ARNO_WIDTH) $(DONT_USE_CELLS) threads=$(FLOW_THREADS)
+PACK := build/checkpoint_pack
+
+.PHONY: checkpoint restore checkpoint-sources
+
+checkpoint: $(BUILD)/5_4_eco_repair.odb
+	rm -rf $(PACK) && mkdir -p $(PACK)/checkpoint $(dir $(CHECKPOINT))
+	sha256sum $(CHECKPOINT_SOURCES) > $(PACK)/checkpoint/sources.sha256
+	echo '$(CHECKPOINT_SETTINGS)' > $(PACK)/checkpoint/settings
+	git rev-parse HEAD > $(PACK)/checkpoint/commit
+	tar -C $(BUILD) -cf - $(CHECKPOINT_FILES) -C $(CURDIR)/$(PACK) checkpoint | xz -9 -T$(NUM_CORES) > $(CHECKPOINT).new
+	mv $(CHECKPOINT).new $(CHECKPOINT)
+	@ls -l $(CHECKPOINT)
+
+restore:
+	@test ! -e $(BUILD)/5_4_eco_repair.odb || { echo "$(BUILD) already holds 5_4_eco_repair.odb" >&2; exit 1; }
+	mkdir -p $(BUILD)
+	xz -d -c $(CHECKPOINT) | tar -C $(BUILD) -xf -
+	$(MAKE) --no-print-directory checkpoint-sources
+	@echo "restored $(CHECKPOINT), made at commit $$(cat $(BUILD)/checkpoint/commit)"
+
+checkpoint-sources:
+	@test -f $(BUILD)/checkpoint/sources.sha256 || { echo "no checkpoint in $(BUILD)" >&2; exit 1; }
+	@sha256sum --quiet --check $(BUILD)/checkpoint/sources.sha256 || \
+		{ echo "sources changed since the checkpoint was made: make clean-flow and build from synthesis" >&2; exit 1; }
+	@echo '$(CHECKPOINT_SETTINGS)' | cmp -s - $(BUILD)/checkpoint/settings || \
+		{ echo "settings differ from the checkpoint's: $$(cat $(BUILD)/checkpoint/settings)" >&2; exit 1; }
 
 # reference model and bank map
 .PHONY: model-check bench check-floorplan scan-sim four-state bumps

@@ -1,10 +1,10 @@
 Releases
 ========
 
-Release 1.1 (route-5g) is the current release. route-12 and route-13, the builds of the present RTL (commit ``a45c2ff``), are not finished, and route-10 and route-11 were builds of the RTL of commit ``3d00b25``. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
+Release 1.1 (route-5g) is the current release. route-12, route-13 and route-14, the builds of the present RTL (commit ``a45c2ff``), are not finished, and route-10 and route-11 were builds of the RTL of commit ``3d00b25``. route-8, the Release 1.2 candidate, was built from an empty ``build/`` at commit ``6574572`` and its sign-off failed only on the ``clk`` port skew. route-9 rebuilds route-8 from ``5_0_clock`` on, with the register tree balanced against the port registers, and its sign-off run (``RECORD=1``) passed every group. Release 1.0 (route-5e, commit ``d2c2dd1``) came before it. route-5f, the layout that the chain built from commit ``a66e61c`` to ``8ac209d`` (``runs/closure.rst``), passed the project's clock-tree check, but its sign-off run was open on two data pins over Liberty's slew limit, so it was not released.
 
-Layout of the present RTL (route-12 and route-13, not finished)
----------------------------------------------------------------
+Layout of the present RTL (route-12 to route-14, not finished)
+--------------------------------------------------------------
 
 Commit ``a45c2ff`` changed the register port again (``runs/rtl_freeze.rst``), so route-11 was stopped and the chain was built anew from synthesis with ``make gds NUM_CORES=12`` on 2026-12-29, with the flow of commit ``4c28129``. The stages ran with the project's sign-off of sources and a CI run in a clean clone beside them at nice 5 and 10, which changes their times but not their results at the fixed 12 threads.
 
@@ -83,6 +83,41 @@ route-12's build folder did not survive: on 2026-12-30 the machine came back wit
      - needed, as on route-12 (118 slew violations); 39 slew buffers, 2 setup buffers, 693 hold buffers, 1,452 nets to route again, 126,556 cells; on its estimates setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF
 
 The repairs' full route (``5_5_eco_route``) had started when the build was stopped at 22:03 to end the session. So route-13 has no repairs' route, no GDS and no sign-off. ``make gds NUM_CORES=12`` goes on from ``5_4_eco_repair`` where the build folder survives; what is left is a full route of the repairs of about 3 h, 30 min of last stages and the sign-off run of about an hour.
+
+route-13's build folder did not survive either: on 2026-12-31 the machine came back with an empty ``/var/cache``. route-14 is the same chain built a third time from an empty ``build/``, ``make gds NUM_CORES=12`` started at 06:27 in the checkout at commit ``a8f714e`` (the sources of ``f28bf4b``), nothing else running beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result, the same as route-12's and route-13's
+   * - synthesis
+     - 06:27 to 06:37
+     - 19,935 um2
+   * - floorplan and placement
+     - to 07:09
+     - SLVT 12.3%
+   * - clock tree
+     - to 08:17
+     - ``4_1_tree`` -192.7 ps; 9,523 hold buffers; -30.3 ps, -1.83 ns, hold +12.4 ps at SS and +4.9 ps at FF, 124,809 cells
+   * - ``5_0_clock``
+     - to 08:34
+     - the stage's database, 124.7 MB
+   * - global route
+     - to 09:04
+     - -37.7 ps, -1.08 ns, hold +3.5 ps at SS and +0.4 ps at FF, 125,822 cells
+   * - detailed route
+     - 09:04 to 12:27
+     - 0 violations after five iterations (37,380, 5,453, 4,017, 119, 4), 754,815 um of wire, peak 42,103 MB by the router's count, 3 h 12 min elapsed in the router
+   * - ``5_3_eco``
+     - to 12:34
+     - extracted -45.5 ps, -1.11 ns, hold +4.7 ps at SS and -5.5 ps at FF; after the swaps -10.9 ps, -0.02 ns, SLVT 16.0%
+   * - ``5_4_eco_repair``
+     - to 12:43
+     - needed (setup -10.9 ps, a pin at 114% of its slew limit, 118 slew violations); 734 cells added, 1 resized; on its estimates setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF, no slew violation
+
+The three builds show that the chain to ``5_4_eco_repair`` takes about six and a half hours on this machine, and the rest with the sign-off run about five more, so no working session holds a chain from an empty ``build/``; twice the machine was replaced with its build cache between sessions. route-14's ``5_4_eco_repair`` is therefore packed by ``make checkpoint`` into ``checkpoints/arno_sda_5_4_eco_repair.tar.xz`` (29.8 MB, with the synthesized netlist, the placed database, the scan chains, the stamps, reports and logs), and ``make restore`` puts it into an empty ``build/`` with its source hashes checked against the tree. ``make restore`` of it into a build folder of another name gave a ``5_4_eco_repair.odb`` equal byte for byte to route-14's, ``make -n gds`` there planned the repairs' route as its first stage, and with one line added to ``flow/cts.tcl`` the source check failed (``flow/cts.tcl: FAILED``) until the line was taken out. The repairs' full route, the last stages and the sign-off run of route-14 start from it; none of them ran in the session of 2026-12-31.
 
 Layout of the RTL of commit 3d00b25 (route-10 and route-11, not finished)
 -------------------------------------------------------------------------

@@ -573,3 +573,12 @@ Each run that decided something has a record beside this table. ``runs/signoff.c
      - 0
      - 
      - ``release.rst``
+   * - route-14
+     - route-12's chain built a third time from an empty ``build/`` (the machine was replaced with its build cache), the sources of commit ``f28bf4b``, 12 threads, 2026-12-31: every stage to ``5_4_eco_repair`` with route-13's figures and cell counts (synthesis 10 min, placement 32 min, clock tree 68 min, ``5_0_clock`` 17 min, global route 30 min, detailed route 3 h 23 min with 0 violations and 754,815 um, ``5_3_eco`` and ``5_4_eco_repair`` 16 min); ``5_4_eco_repair`` packed into ``checkpoints/arno_sda_5_4_eco_repair.tar.xz``; the repairs' full route not run
+     - 0.0
+     - 0.0
+     - +6.0
+     - 0
+     - 0
+     - 
+     - ``release.rst``

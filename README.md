@@ -38,7 +38,7 @@ Release 1.0 is route-5e (`runs/release.rst`); on it `scripts/check_clock_tree` f
 
 ## Open points
 
-- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet, and no finished layout of the present RTL exists. route-9 (commit `54eb1f9`) passed its sign-off run (`make signoff RECORD=1` at commit `9a24285`: `SIGNOFF PASS arno_sda: 28 passed`, `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW against 66 mW, setup +0.772 ps, hold +5.438 ps; `runs/signoff.csv` holds its figures), but it is built from the RTL before the register port's change of commit `3d00b25`, and the project's clock-tree check fails on it (6 of 12: `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` at 73.3 ps at SS against 60 ps). route-10 (commit `4aeddde`) and route-11 (commit `4c28129`, global route grt-14 at -24.7 ps with no overflow, stopped in its detailed route at 5,208 violations) were builds of the RTL of commit `3d00b25`, which `a45c2ff` changed again. route-12, the build of the present RTL, reached its global route (grt-15: -37.7 ps, -1.08 ns, hold +0.4 ps at FF, no overflow), its detailed route (0 violations in 3 h 01 min) and the post-route repairs (`5_3_eco` read -45.5 ps on the extraction and -10.9 ps after its swaps; `5_4_eco_repair`: setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF on its estimates, 126,556 cells); its repairs' full route was not finished, and its build folder was lost with the machine. route-13 (commit `f28bf4b`, the same RTL, constraints and flow) built the chain again from an empty `build/` on 2026-12-30 and gave route-12's figures and cell counts at every stage to the global route; its detailed route also ended at 0 violations with route-12's wire length (754,815 um), `5_3_eco` read route-12's -10.9 ps after its swaps, `5_4_eco_repair` gave route-12's repairs again, and the build was stopped with the session at the start of the repairs' full route (`runs/release.rst`, section "Layout of the present RTL"). `make gds` goes on from the last stage database where the build folder survives; the repairs' full route (about 3 h on this machine), the last stages and the sign-off run (about an hour) are still to run. Every setup miss of grt-15 (99 endpoints) is launched under a clock gate, on average 78.5 ps after its capture, so the clock tree's skew between gate branches is the cause (`scripts/register_tree_shift.tcl`). The chain from an empty `build/` to the GDS now takes about nine hours at 12 threads on this machine (route-12: synthesis 10 min, floorplan and placement 35 min, clock tree 1 h 9 min, `5_0_clock` and global route 46 min, a detailed route of 3 h 01 min, 18 min of post-route repairs, then a full route of their changes, which on route-8 and route-9 took as long as the first route, and the last stages), and the sign-off run about an hour more, which is more than one working session; the clock-tree stage spends most of its time in hold repair (9,523 buffers on cts-17; on cts-14 most were before scan inputs) and in setup repair into the clocks that the tree puts early (the SRAMs' gates). What is left for the release: a finished route of the present RTL, a `RECORD=1` sign-off and then one `make signoff RELEASE=1` from an empty `build/` at one commit, the clock-tree check on that layout, and the IR maps, bump currents, integration tables and views of the released layout.
+- Release 1.2 (power at most 66 mW with every target of Release 1.1) is not released yet, and no finished layout of the present RTL exists. route-9 (commit `54eb1f9`) passed its sign-off run (`make signoff RECORD=1` at commit `9a24285`: `SIGNOFF PASS arno_sda: 28 passed`, `clk` port skew 45.8 ps against 47.15 ps, power 51.77 mW against 66 mW, setup +0.772 ps, hold +5.438 ps; `runs/signoff.csv` holds its figures), but it is built from the RTL before the register port's change of commit `3d00b25`, and the project's clock-tree check fails on it (6 of 12: `sram_clkdrv_u_stats_memory_slot_1__u_ram/A` at 73.3 ps at SS against 60 ps). route-10 (commit `4aeddde`) and route-11 (commit `4c28129`, global route grt-14 at -24.7 ps with no overflow, stopped in its detailed route at 5,208 violations) were builds of the RTL of commit `3d00b25`, which `a45c2ff` changed again. route-12, the build of the present RTL, reached its global route (grt-15: -37.7 ps, -1.08 ns, hold +0.4 ps at FF, no overflow), its detailed route (0 violations in 3 h 01 min) and the post-route repairs (`5_3_eco` read -45.5 ps on the extraction and -10.9 ps after its swaps; `5_4_eco_repair`: setup 0.0 ps, hold +10.3 ps at SS and +6.0 ps at FF on its estimates, 126,556 cells); its repairs' full route was not finished, and its build folder was lost with the machine. route-13 (commit `f28bf4b`, the same RTL, constraints and flow) built the chain again from an empty `build/` on 2026-12-30 and gave route-12's figures and cell counts at every stage to the global route; its detailed route also ended at 0 violations with route-12's wire length (754,815 um), `5_3_eco` read route-12's -10.9 ps after its swaps, `5_4_eco_repair` gave route-12's repairs again, and the build was stopped with the session at the start of the repairs' full route (`runs/release.rst`, section "Layout of the present RTL"). route-13's build folder was lost with the machine too, and route-14 (2026-12-31, the same sources from an empty `build/`) repeated route-13's figures and cell counts at every stage to `5_4_eco_repair` (detailed route 0 violations, 754,815 um; `5_4_eco_repair` setup 0.0 ps, hold +6.0 ps at FF on its estimates). Its `5_4_eco_repair` is committed as `checkpoints/arno_sda_5_4_eco_repair.tar.xz` (`make checkpoint`); `make restore` and then `make gds NUM_CORES=12` and `make signoff RECORD=1 NUM_CORES=12 SIGNOFF_JOBS=14` go on from it. The repairs' full route (about 3 h on this machine), the last stages and the sign-off run (about an hour) are still to run, so the layout of the present RTL is not finished and route-9 and route-5g, which still lose the write, remain the last finished layouts. Every setup miss of grt-15 (99 endpoints) is launched under a clock gate, on average 78.5 ps after its capture, so the clock tree's skew between gate branches is the cause (`scripts/register_tree_shift.tcl`). The chain from an empty `build/` to the GDS now takes about nine hours at 12 threads on this machine (route-12: synthesis 10 min, floorplan and placement 35 min, clock tree 1 h 9 min, `5_0_clock` and global route 46 min, a detailed route of 3 h 01 min, 18 min of post-route repairs, then a full route of their changes, which on route-8 and route-9 took as long as the first route, and the last stages), and the sign-off run about an hour more, which is more than one working session; the clock-tree stage spends most of its time in hold repair (9,523 buffers on cts-17; on cts-14 most were before scan inputs) and in setup repair into the clocks that the tree puts early (the SRAMs' gates). What is left for the release: a finished route of the present RTL, a `RECORD=1` sign-off and then one `make signoff RELEASE=1` from an empty `build/` at one commit, the clock-tree check on that layout, and the IR maps, bump currents, integration tables and views of the released layout.
 - `tb/pending` holds two rows: `*`, as the lock gives it, and `arno_sda:gatesim`, since there is no final netlist of the present RTL. The bench passed 24 of 24 on route-12's netlist after its post-route repairs (`5_4_eco_repair`, with a copy of the configuration that names that database, 2026-12-30; equiv 6 of 6, crossings 9 of 9) and on its synthesized and placed netlists (place-13 of commit `a45c2ff`; equiv 6 of 6, crossings 9 of 9).
 - `rst_n` reaches two registers of the register port without a synchronizer (`clk_reset_sample` and `acknowledge_level`), so that no `cfg_ack` rises once `rst_n` is low. The `signoff` crossings check takes that entry (scheme other) on its written reason and does not verify it. A fall of `rst_n` inside a register's setup window at the `cfg_clk` edge where `cfg_ack` would rise can give either outcome, as for two events at one edge, and each register has a `cfg_clk` cycle to settle before it is read. `tb/run_reset_write` catches the loss of the one-cycle sample (`tests/cases/reset_write_unsampled_reset.sed`) only at two positions of its sweep, and a request left from power-up only on random start states that hold one (about 1% of those with `rst_n` wholly before `cfg_rst_n`).
 - Hold at FF: route-9's sign-off read +5.438 ps and route-8's +5.78 ps (the worst hold slack of every corner and mode), meeting the aim of 5 ps; route-5g, the release, passes by 1.41 ps only, which leaves nothing of the 4 to 6 ps by which hold inside a block can read worse in flat timing at the top. The post-route hold stage (`flow/eco_hold.tcl`) now swaps flavors on every endpoint under 6 ps (0.5 ps on route-5g); route-8 and route-9 went through it (89 and 127 swaps).
@@ -74,6 +74,8 @@ Tools: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Y
 | `make image` | picture of the placed design |
 | `make image-final` | picture of the final routed design |
 | `make eco` | post-route repair on the extracted parasitics of the routed database, in the chain to `make final`: threshold-voltage swaps for setup, then swaps for hold; where the database still misses a bar (setup or hold, a slew over 95% of its limit, a clock pin over 57 ps, a router violation), the repairs that add and resize cells (clock-pin and data slew, setup, hold) with their incremental global route and the detailed route of that database in a session of its own, else the routed database passes on unchanged; then the swaps again on its extraction |
+| `make checkpoint` | packs the synthesized netlist, the placed database, the scan chains, `5_4_eco_repair.odb`, the stamps, reports and logs into `checkpoints/arno_sda_5_4_eco_repair.tar.xz`, with the hashes of every source that the stages up to `5_4_eco_repair` read (`checkpoints/README.md`) |
+| `make restore` | unpacks that checkpoint into an empty `build/arno_sda` and checks its source hashes against the tree; `make gds` and `make signoff` then start at the repairs' route, and stop if those sources have changed; `make clean-flow` drops it |
 | `make views` | hand-off views from the final database: GDS, LEF abstract, netlists, SPEF, SDC per mode and corner, Liberty per corner; `scripts/check_views` reads them back |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-check` | bank map check and walk-order test of the reference model |
